@@ -1,0 +1,519 @@
+Cerise-RDOQ specification
+=========================
+
+Cerise-RDOQ is the rate-distortion optimized residual quantizer of an LCEVC
+enhancement encoder for 8K video. It takes the level-2 residuals one 2x2
+directional-decomposition transform unit per clock and writes, for each of the
+four coefficient layers (A, H, V, D), the quantized levels that minimize
+distortion plus lambda times rate. The levels of one tile are held in a pair of
+ping-pong plane banks per layer and read by the prefix coder, which returns its
+code lengths for the next tile.
+
+The block is `cerise_rdoq`, hardened flat in ASAP7 at 891 MHz (`clk`, 1122 ps).
+Its registers sit on an AHB-Lite slave on the 500 MHz fabric clock `hclk`,
+which is asynchronous to `clk`. It ships in two revisions. The base revision
+freezes the outline, the pins, the macro placement and the power grid. The
+final revision adds activity-adaptive distortion weighting and is placed and
+routed again in that floorplan.
+
+The coding itself is that of MPEG-5 Part 2, LCEVC (ISO/IEC 23094-2). No copy of
+that standard is used here, so this document defines the block's own rate
+model. Ports, registers and handshakes are in the interface description
+(Cerise-RDOQ interface). The control machines follow *Safe FSMs and
+Illegal-State Recovery* (section 2, recovery for every state) and reset
+handling follows *FPGA HDL State Machine Design: Patterns That Work in Real
+Hardware* (section "Handling Reset in State Machines").
+
+Data flow
+---------
+
+Every accepted transform unit enters all four lanes in the same cycle, and the
+lanes run in lockstep on the write side. Lane A takes `tu_a`, lane H `tu_h`,
+lane V `tu_v` and lane D `tu_d`. Each lane scans its plane in the order in
+which units arrive, so the n-th unit of a tile gives the n-th level of each of
+the four planes.
+
+.. table:: Pipeline of one lane (base revision)
+
+   ============================== ====== ==========================================================
+   Stage                          Cycles Work
+   ============================== ====== ==========================================================
+   Port and relay registers       2      capture at the pins, then carry each coefficient to its lane
+   Quantizer                      3      dead zone, 7-step restoring divider, errors of L, L-1 and 0
+   Distortion                     2      three squares, shift, saturation to 16 bits
+   Rate lookup                    1      table reads, times lambda, added to the distortions
+   Trellis                        1      add-compare-select over three nodes
+   Traceback                      32     register exchange of the node decisions
+   Commit and bank write          2      level select from the best node, macro write
+   ============================== ====== ==========================================================
+
+A unit's levels are written 8 + 31 + 2 = 41 to 43 cycles after it is accepted
+in a stream with no idle cycles, depending on its place in the word
+(see `Latency`_). The final revision adds one weighting stage after the
+distortion.
+
+Quantizer
+---------
+
+Each coefficient ``c`` is a signed 14-bit value. The tile's component
+(Y, U or V, from `tu_comp` of the tile's first unit) selects the step width
+``q`` and the distortion shift ``k``. The dead zone ``z`` and lambda are common
+to the components. A step width of zero is taken as one.
+
+.. code-block:: text
+
+   m   = |c|                              0 .. 8192
+   a   = m - z if m > z, else 0
+   sat = a >= 128 * q
+   L   = 127 if sat, else floor(a / q)    0 .. 127
+   r   = a - L * q                        (not used when sat)
+
+The candidates are the levels L, L - 1 and 0, with these reconstruction errors.
+The reconstruction of a level n of 1 or more is ``z + n * q``, so the errors
+come from the remainder without a multiplier.
+
+.. table:: Candidates
+
+   ========= ================ ===================================
+   Candidate Error            Valid when
+   ========= ================ ===================================
+   L         ``r``            ``L >= 1``
+   L - 1     ``r + q``        ``L >= 2`` and not ``sat``
+   0         ``m``            not ``sat``
+   ========= ================ ===================================
+
+A candidate that is not valid never wins. When the quotient saturates only L is
+valid, because the saturated distortions no longer order the candidates.
+
+Distortion
+----------
+
+Each candidate's distortion is ``D = min(65535, (e * e) >> k)``. A distortion
+is *saturated* when ``(e * e) >> k`` exceeds 65535. When the quotient
+saturates, the distortion of L is 65535 and saturated.
+
+Rate tables
+-----------
+
+Each lane keeps its own tables for three run-length states.
+
+.. table:: Rate states
+
+   ===== ==================================================== ==================
+   State Symbol                                               Indexed by
+   ===== ==================================================== ==================
+   VV    a nonzero level after a nonzero level, or first in a tile level magnitude
+   VZ    a nonzero level that ends a zero run                 level magnitude
+   ZR    a zero run                                           run length
+   ===== ==================================================== ==================
+
+The coder returns 48 code lengths ``l_s(i)``, ``i = 1 .. 48``, for each state,
+in the order VV, VZ, ZR (144 beats, see the interface description). The lane
+stores ``N = RATE_ENTRIES`` entries of 7 bits per state. It keeps the first
+N - 1 lengths and folds the rest into the last entry as their largest. The ZR
+state is stored as steps between run lengths, which are signed because a
+prefix code may give a longer run a shorter code.
+
+.. code-block:: text
+
+   VV, VZ:  T[i]   = l(i + 1)                        i = 0 .. N-2
+            T[N-1] = max(l(N) .. l(48))
+   ZR:      T[0]   = l(1)
+            T[i]   = l(i + 1) - l(i)                 i = 1 .. N-2
+            T[N-1] = max(l(N) .. l(48)) - l(N-1)
+
+Entries are two's complement, so every rate term lies in -63 .. 63. The rates
+used by the trellis are then:
+
+.. code-block:: text
+
+   value rate      R_s(n)  = T_s[min(n, N) - 1]      n >= 1, s = VV or VZ
+   run start       S       = T_ZR[0]
+   run extension   X(r)    = T_ZR[r] if r < N, else 0     r >= 1
+
+The zero node always carries its run priced as if the run ended at the current
+coefficient. Extending a run of ``r`` zeros adds ``X(r)``, the step in code
+length from ``r`` to ``r + 1`` zeros. A nonzero level that ends a run adds only
+its own VZ rate, and a trailing run is already priced at the tile's end.
+
+`RATE_ENTRIES` may be set from 16 to 48. The beat count of a table load stays
+144 whatever its value.
+
+A lane has an active set and a next set. A load fills the next set. A set is
+complete after exactly 144 beats, the last of them marked. A load with any
+other count is discarded, the lane's load-error bit is set, and the next set is
+taken as empty. The next set becomes active, in that lane alone:
+
+* at the first tile start that reaches the rate-lookup stage after the set is
+  complete, and is then used for that whole tile, or
+* at once, while no tile is open in the lane's rate-lookup and trellis stages
+  (after a tile's last unit has passed the trellis and before the next tile's
+  first unit reaches the rate lookup).
+
+While a complete set waits for its swap, `cl_X_ready` is low, so a new load can
+never overwrite a set that is about to become active. A lane with no active
+set since its reset, or a tile with RDOQ disabled, writes L for every
+coefficient (signed as below).
+
+Trellis
+-------
+
+The trellis has three nodes per coefficient, one for each candidate. Nodes L
+and L - 1 are *value* nodes and always end a zero run. Node 0 is the *zero*
+node and carries the run, so the only rate that depends on a survivor is the
+zero node's run length. Every node can follow every node.
+
+At a tile's first unit the only predecessor is a start node, a value node of
+cost 0 that is not saturated. For the unit with distortions ``D_L``,
+``D_L1``, ``D_0`` and lambda ``lam`` the branch metrics are:
+
+.. table:: Branch metrics
+
+   ============= ============================== ==============================
+   Into node     from a value node (or start)   from the zero node, run ``r``
+   ============= ============================== ==============================
+   L             ``D_L  + lam * R_VV(L)``       ``D_L  + lam * R_VZ(L)``
+   L - 1         ``D_L1 + lam * R_VV(L-1)``     ``D_L1 + lam * R_VZ(L-1)``
+   0             ``D_0  + lam * S``             ``D_0  + lam * X(r)``
+   ============= ============================== ==============================
+
+Each valid node takes the best of its valid predecessors' cost plus branch
+metric. A path metric is *saturated* if any distortion on it was saturated.
+The order of two candidates is decided by these rules, in turn:
+
+1. an unsaturated path beats a saturated one,
+2. the lower cost wins,
+3. on equal cost the predecessor L wins over L - 1, which wins over 0.
+
+The zero node's run becomes ``r + 1`` when its predecessor is the zero node
+and 1 otherwise. The same three rules pick the *best node* among the valid
+nodes, again with L first on a tie.
+
+The merge rule follows from the single zero node: where two zero runs of
+different length meet in the zero node, the one that is cheaper at that
+coefficient survives. An isolated small level is therefore zeroed when the
+longer zero run costs less at the point where the two runs meet. A longer run
+that is dearer there but cheaper later is dropped, which a trellis with one
+state per run length would keep.
+
+Known limitation (worked case). Let the ZR steps be 8, 4, 3, 3, 2 (run lengths
+1 to 5 cost 8, 12, 15, 18, 20), a 1 that ends a run costs 6 and zeroing it
+costs 9 more distortion, with lambda 1 and no other distortion. For
+L = 0, 0, 1, 0, 0 the block keeps the 1 at a total of 8 + 4 + 6 + 8 + 4 = 30,
+although zeroing it gives 20 + 9 = 29. At the third coefficient the run of
+three costs 15 + 9 = 24 against 12 + 6 = 18, so it is dropped before its
+cheaper later steps show.
+
+Cost arithmetic
+...............
+
+The hardware keeps costs modulo 2^18 and compares them by the sign of their
+18-bit difference, which is exact while every compared pair differs by less
+than 2^17 (131,072). This bound covers the compare inputs, not only the
+survivors. With ``D <= 65535``, rate terms in -63 .. 63 and ``lam <= 255``:
+
+* the spread of the valid survivors after any coefficient is at most
+  65535 + 126 * lam, because each new survivor lies between the best old
+  survivor plus its distortion and rate, and the distortion is common to every
+  input of one node;
+* the two inputs of one compare differ by at most that spread plus
+  126 * lam, which is 65535 + 252 * 255 = 129,795 at the largest lambda.
+
+Lambda is therefore 8 bits, rates are 7-bit signed and every distortion (after
+weighting in the final revision) saturates at 65535. The reference model keeps
+exact costs and checks this bound at every compare, and the RTL carries an
+assertion on the same bound in both revisions. Saturation never orders paths
+by clipped values alone, because of rule 1.
+
+Traceback and commit
+--------------------
+
+Each node's survivor carries the decisions of its last 32 coefficients as a
+register exchange. Levels are signed 8-bit two's complement: the candidate's
+magnitude with the coefficient's sign, and 0 for the zero candidate.
+
+The levels of a tile are written in words of eight, word ``w`` holding levels
+``8w`` to ``8w + 7`` with level ``8w`` in bits 7:0. Word ``w`` is committed
+when unit ``8w + 31`` of the tile has passed the trellis. It is taken from the
+best node at that point. At a tile's close, every level not yet committed
+(at most 32, including a word that would commit at the same unit) is taken
+from the best node after the tile's last unit, and written as up to four words
+in the following cycles, while the next tile fills its own register exchange.
+A last word with fewer than eight levels is padded with zero levels.
+
+A unit held in the exchange during a pause of the input waits for later units,
+because flushing on a pause would make the levels depend on input timing.
+
+Tiles and framing
+-----------------
+
+Tiles hold 64 to 2048 units in multiples of 64 (whole rows of transform units).
+A tile starts with a unit that has `tu_tile_start` set and ends with a unit
+that has `tu_last` set. The input stage tracks framing once for all lanes and
+sets a sticky status bit for each kind of error, with a fixed outcome.
+
+.. table:: Framing errors
+
+   ================================= ============================================================ ===============
+   Case                              Outcome                                                      Status bit
+   ================================= ============================================================ ===============
+   tile start while a tile is open   the open tile closes before this unit, which starts a tile   ``ERR_START``
+   a unit while no tile is open      the unit starts a tile as if it had `tu_tile_start`          ``ERR_ORPHAN``
+   2048 units without a last         the 2048th unit closes the tile                              ``ERR_LONG``
+   a tile of another length          the tile closes as usual                                     ``ERR_LENGTH``
+   ================================= ============================================================ ===============
+
+A tile that closes with ``n`` units holds ``ceil(n / 8)`` words. The last one
+is padded with zero levels. ``ERR_LENGTH`` is set for every closed tile whose
+length is not a multiple of 64, including the tiles closed by the other three
+cases. `tu_last` on a unit that also starts a tile closes a one-unit tile.
+`tu_comp` value 3 is taken as V.
+
+Plane banks
+-----------
+
+Each lane has two 256 x 64 single-port banks, used by tile parity: the first
+tile after a reset goes to bank 0, the next to bank 1 and so on. A bank is
+empty, filling, full or being read. A tile claims its bank at its first word
+write, about 40 cycles after its first unit, not at its tile start. If that
+bank is not empty in any lane, one global hold freezes the write side of all
+four lanes (every pipeline stage, the trellis and the commit) and `tu_ready`
+falls with it, until the bank is empty in every lane. The read streams go on
+during the hold. A slow coder therefore stalls the input and never loses a
+level. With a coder that takes a beat every cycle the hold never fires, so
+tiles of any legal length follow without a gap.
+
+A full bank is read in address order, each word as four 16-bit beats of two
+levels with the lower level in bits 7:0. `rd_X_last` marks the tile's final
+beat and the bank is empty once that beat is taken. A full tile of 2048 levels
+is read in 1024 cycles by a coder that is always ready.
+
+While tiles shorter than 32 units follow each other (framing errors only), the
+hold may also fire for a few cycles so that one tile's drain ends before the
+next begins. No level is lost.
+
+Throughput
+----------
+
+The block accepts one unit per cycle with no gap between tiles. Only these
+stop it: a reset of `clk`'s domain, the time until the first configuration
+word has arrived after that reset, the bank hold, and the drain hold of tiles
+shorter than 32 units. The 8K60 4:2:0 load uses 84% of this rate.
+
+Latency
+-------
+
+The limit is 56 cycles in three forms, for both revisions:
+
+1. from a unit accepted at `tu_valid` and `tu_ready` to the cycle in which the
+   bank write of its word is clocked, in a stream with no idle cycles;
+2. the same at 84% load with the idle cycles spread through the tile;
+3. from a tile's last unit to its bank being full.
+
+Unit ``8w`` of a word waits for 31 later units. In a stream with no idle cycles
+this gives 41 cycles from the port to the macro's clock edge in base (port 1,
+relay 1, quantizer 3, distortion 2, rate 1, trellis 1, 31 later units, commit 1),
+and one more in final. At 84% load the 31 later units take about 37 cycles and
+the worst unit sees about 48. The drain bounds form 3 at about 15 cycles,
+whatever the input does after the last unit. A change that adds a stage must
+show the new totals here.
+
+Configuration and frame start
+-----------------------------
+
+Software writes the fields (`CONTROL`, `STEP_Y`, `STEP_U`, `STEP_V`,
+`DEADZONE`, `LAMBDA`, `DSHIFT`) and then `COMMIT`. A commit copies every field
+into the committed word. Only the committed word ever crosses to `clk`, so a
+change always crosses whole and fields written after a commit never travel
+with it.
+
+The committed word is sent through a transfer register that stays stable until
+the `clk` side acknowledges it. A commit during a transfer is sent next, and a
+later commit before that replaces it. The `clk` side holds the received word
+and applies it at the next *frame start*: a Y tile start that follows a U or V
+tile, or the first tile after a `clk` reset, because LCEVC signals step widths
+once a picture. The parameters travel with the tile's first unit and each
+pipeline stage takes its own copy as that unit passes, so no unit ever mixes
+two configurations.
+
+`tu_ready` stays low after a `clk` reset until a word has arrived. The `clk`
+side raises a synchronized *word needed* level at its reset and clears it when
+it captures a word. The `hclk` side resends the committed word while that level
+is set and no transfer is in flight, so a transfer never depends on the parity
+of earlier toggles. An `hclk` reset returns the fields and the committed word
+to their defaults and sends the default word once it ends. It reaches the lanes
+at a later frame start.
+
+Status returns by the same handshake in the other direction: the count of
+applied words, a *held* bit for a received word that waits for its frame start,
+the framing error bits and the load error bit of each lane. The `clk` side
+acknowledges a configuration word only after the status word that shows it held
+has been taken by `hclk`, so `STATUS.PENDING` never reads 0 between a commit
+and its apply.
+
+Resets
+------
+
+Each domain has a reset synchronizer with asynchronous assertion and
+synchronous release, two stages long. Only those flops have an asynchronous
+clear. Everything else resets synchronously from them, and each domain's
+synchronized reset is ORed into the enable of every clock gate in that domain,
+so no register behind a closed gate misses its reset. `tu_ready`,
+`rd_X_valid`, `cl_X_ready` and `ahb_hreadyout` are held low by the
+synchronized reset without waiting for a clock edge, so no port accepts a
+transfer while the logic behind it is in reset.
+
+The data registers of both crossings (the transfer registers and the
+registers that capture them) have no reset. They hold their value through a
+reset of either side, so a capture that is under way when a reset starts reads
+a whole word and never a mix of old and default bits.
+
+.. table:: Reset of one domain alone
+
+   ========== ================================================================================
+   Reset      Effect
+   ========== ================================================================================
+   `rst_n`    empties the pipeline and the banks, drops the rate tables and the held word,
+              clears the status counts and error bits, raises word needed; `hclk` goes on and
+              resends its committed word
+   `hresetn`  returns the fields and the committed word to their defaults and sends the default
+              word; `clk` goes on with its configuration until the next frame start
+   ========== ================================================================================
+
+Minimum reset lengths are counted in cycles of the domain's own clock, low at
+the pin:
+
+* `rst_n`: 16 `clk` cycles. The synchronizer takes 2, the lane reset pipeline 2,
+  the clock gates' latch 1 and the longest synchronous clear 1, 6 in all. The
+  rest covers the status handshake to `hclk` (two `hclk` synchronizer stages and
+  the capture, 3 `hclk` cycles or 7 `clk` cycles) so that a status transfer under
+  way when the reset starts has ended before the first status word after it.
+* `hresetn`: 8 `hclk` cycles. The synchronizer takes 2, the clock gates' latch 1
+  and the clear 1. The rest covers the configuration handshake (two `clk`
+  stages and the capture, about 2 `hclk` cycles) so that a capture under way
+  ends before the transfer register can be reloaded.
+
+After `hresetn` rises the slave keeps `ahb_hreadyout` low until its
+synchronized reset ends (two `hclk` cycles), so the first address phase is
+extended and never lost.
+
+Clocks and test
+---------------
+
+.. table:: Clocks
+
+   ======= ========= ============ ================= ================
+   Clock   Mode      Period (ps)  Setup uncertainty Hold uncertainty
+   ======= ========= ============ ================= ================
+   `clk`   func      1122         34                8
+   `hclk`  func      2000         60                8
+   `clk`   shift     10000        34                8
+   `hclk`  shift     10000        60                8
+   ======= ========= ============ ================= ================
+
+`clk` is 3/8 of the 2,376 MHz 8K60 pixel clock and is timed at the SS corner,
+0.63 V, 100 C. Clock gates (`cerise_clock_gate`, the kit's integrated clock
+gate with its test enable) sit on the table sets, the lane pipelines, the
+register exchange and the register file. Synchronizers are behind
+`cerise_sync`. Full scan uses 16 chains on `clk`, four in each lane column, and
+one on `hclk`. No chain mixes clocks or ends on a synchronizer's first stage.
+In `shift`, `scan_en` opens every clock gate, `scan_mode` bypasses the reset
+synchronizers, and both clocks run at 100 MHz. The scan ports stand in the RTL
+from the start, with `scan_out` tied low until the chains are stitched.
+
+Port budgets
+------------
+
+.. table:: Port delays in func
+
+   ========================== ============ ======================================
+   Interface                  Delay        Share of the period
+   ========================== ============ ======================================
+   Transform input `tu_*`     505 ps       45% of `clk`
+   Coder streams `rd_*`       449 ps       40% of `clk`; the coder abuts the block
+   Code-length return `cl_*`  449 ps       40% of `clk`
+   AHB-Lite `ahb_*`           1.0 ns       50% of `hclk`; the bridge sits across the die
+   ========================== ============ ======================================
+
+In `shift` every port has 40% of the 10 ns period. Port delays count from the
+mean clock arrival at the registers. Every port is registered at the block's
+edge, with the one exception of `ahb_hreadyout`, `tu_ready`, `rd_X_valid` and
+`cl_X_ready`, which leave a register through one gate with the synchronized
+reset.
+
+Floorplan
+---------
+
+The block is a rectangle of about 2.2 to 1 with its long edge south. The lanes
+stand as four columns west to east in the coder's order D, V, H, A, so each
+lane's banks and read stream sit over its own coder pins. The transform inputs
+arrive at the west end in the order A, H, V, D, so the relay stage carries lane
+A's coefficient the farthest and lane D's the least.
+
+.. table:: Pin order
+
+   ====== ============================================================================
+   Edge   West to east
+   ====== ============================================================================
+   south  `tu_*` (control, then A, H, V, D), then for each lane D, V, H, A its `rd_X_*`
+          and `cl_X_*`, then `ahb_*`
+   north  `clk`, `rst_n`, `scan_*`, `hclk`, `hresetn`, in the gaps between the bank pairs
+   ====== ============================================================================
+
+Each lane's two macros stand flush with the north edge at the top of its
+column, upright, with their pins (all on the west edge, M4) facing a channel
+between the pair that leads down into the lane's logic. The trellis sits in the
+middle of the column with the rate tables around it, and the quantizer and
+distortion below. The AHB slave and the crossing logic sit in the south-east
+corner, over their pins. Pins are on M5 and M7, signal routing on M1 to M7,
+and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps
+and an M8 and M9 mesh. Static IR drop is judged at 3 mW a macro with feed
+points at modeled bump pads on M9 (16 um pads on a 40 um pitch per net) and
+must stay within 2% per rail. SLVT cells are at most 28% of the cells.
+
+Utilization is standard-cell area (scan flops in, taps and fill out) over the
+core area less the macros and their halos, and a project script measures it.
+The outline is sized so that the final netlist fills 55% and the base about
+51% on that basis. The tool's own figure counts macros and reads higher.
+
+Size
+----
+
+.. table:: Planned instances, all four lanes
+
+   ================================================ =========
+   Unit                                             Instances
+   ================================================ =========
+   Rate tables, two sets of 7-bit entries           6,500
+   Rate lookup, lambda multipliers, branch metrics  11,000
+   Distortion                                       8,000
+   Quantizer                                        4,000
+   Trellis                                          5,000
+   Traceback and level select                       3,600
+   Banks, packer and read streams                   2,400
+   Input, relay, registers and crossings            2,000
+   Clock tree, repair and hold buffers              5,000
+   ================================================ =========
+
+This makes about 47,500 for base at 32 entries, and the weighting adds about
+3,800 in final. The tables and their lookups add about 320 instances an entry,
+so `RATE_ENTRIES` is set after the first synthesis to come nearest 50,000
+placed instances. The eight macros are 16.72 um by 42.0 um, 5,618 um2 in all.
+
+Final revision
+--------------
+
+All three candidate distortions in every lane are scaled by a 4-bit weight
+taken from the A-layer magnitudes of the current and the previous unit of the
+same tile (0 before the tile's first unit), and `CONTROL.WEIGHT_EN` enables it.
+
+.. code-block:: text
+
+   act = |A(u)| + |A(u-1)|
+   w   = 12 - min(8, act >> 9)          4 .. 12; 8 when WEIGHT_EN is 0
+   D'  = min(65535, (D * w) >> 3)       saturated if D was, or if (D * w) >> 3 > 65535
+
+The weight is formed at the relay stage, where all four coefficients are still
+together, and travels with each lane's coefficient to its three distortion
+paths. With the enable clear, the final revision writes the same levels as the
+base.
