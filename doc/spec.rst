@@ -185,6 +185,13 @@ The order of two candidates is decided by these rules, in turn:
 2. the lower cost wins,
 3. on equal cost the predecessor L wins over L - 1, which wins over 0.
 
+After each coefficient, while any valid node is unsaturated, the saturated
+nodes are dropped (they become invalid for the next coefficient and for the
+best node). The survivors are therefore either all unsaturated or all
+saturated, which the cost bound below needs: without the drop, an unsaturated
+path that passes over cheaper saturated ones lets the saturated survivors fall
+behind without limit, and an 18-bit compare between them later reverses.
+
 The zero node's run becomes ``r + 1`` when its predecessor is the zero node
 and 1 otherwise. The same three rules pick the *best node* among the valid
 nodes, again with L first on a tie.
@@ -213,9 +220,9 @@ than 2^17 (131,072). This bound covers the compare inputs, not only the
 survivors. With ``D <= 65535``, rate terms in -63 .. 63 and ``lam <= 255``:
 
 * the spread of the valid survivors after any coefficient is at most
-  65535 + 126 * lam, because each new survivor lies between the best old
-  survivor plus its distortion and rate, and the distortion is common to every
-  input of one node;
+  65535 + 126 * lam, because the survivors all carry the same saturation flag,
+  each new survivor lies between the best old survivor plus its distortion and
+  rate, and the distortion is common to every input of one node;
 * the two inputs of one compare differ by at most that spread plus
   126 * lam, which is 65535 + 252 * 255 = 129,795 at the largest lambda.
 
@@ -510,7 +517,7 @@ same tile (0 before the tile's first unit), and `CONTROL.WEIGHT_EN` enables it.
 .. code-block:: text
 
    act = |A(u)| + |A(u-1)|
-   w   = 12 - min(8, act >> 9)          4 .. 12; 8 when WEIGHT_EN is 0
+   w   = 15 - min(11, act >> 8)         4 .. 15; 8 when WEIGHT_EN is 0
    D'  = min(65535, (D * w) >> 3)       saturated if D was, or if (D * w) >> 3 > 65535
 
 The weight is formed at the relay stage, where all four coefficients are still
