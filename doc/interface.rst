@@ -62,8 +62,9 @@ A unit is taken in a cycle where `tu_valid` and `tu_ready` are both high.
 change or drop an offer that was not taken. `tu_ready` is low while
 `rst_n` or its synchronized reset is asserted, until the first configuration
 word has arrived after that reset, and while the bank hold or the drain hold
-is on. With a coder that takes a beat every cycle, legal tiles never see
-`tu_ready` low once the block has its first word.
+is on. With a coder that takes a beat every cycle, the tiles of an 8K frame
+never see `tu_ready` low once the block has its first word (see the
+specification's Plane banks section for short tiles after long ones).
 
 `tu_tile_start`, `tu_last` and `tu_comp` are read with each unit. The component
 of a tile is the one of its first unit. Tiles and their framing errors are
@@ -170,7 +171,7 @@ Requests that meet
    `hresetn` during a status transfer                  `hclk` takes the status word whole or the next one
    first access after `hresetn`                        its address phase waits with `ahb_hreadyout` low, then completes
    first unit after `rst_n`                            waits until the first word has arrived; `tu_ready` is low until then
-   first beat after `rst_n` on `cl_X`                  `cl_X_ready` is low in reset and rises two cycles after it
+   first beat after `rst_n` on `cl_X`                  `cl_X_ready` is low in reset and rises 5 `clk` cycles after `rst_n` rises
    =================================================== ========================================================================
 
 Resets

@@ -287,8 +287,13 @@ bank is not empty in any lane, one global hold freezes the write side of all
 four lanes (every pipeline stage, the trellis and the commit) and `tu_ready`
 falls with it, until the bank is empty in every lane. The read streams go on
 during the hold. A slow coder therefore stalls the input and never loses a
-level. With a coder that takes a beat every cycle the hold never fires, so
-tiles of any legal length follow without a gap.
+level. A bank is read in half the cycles that it takes to fill, so with a
+coder that takes a beat every cycle the hold never fires while each tile holds
+at least about half the units of the one before it, less the 40 cycles of the
+write pipeline. The tiles of an 8K frame (2,048 units, and the 1,536 and 1,024
+units of the last row and column) follow without a gap. A short tile after a
+long one (two tiles of 64 units after one of 1,024) finds its bank still being
+read and holds the input until the coder has read it.
 
 A full bank is read in address order, each word as four 16-bit beats of two
 levels with the lower level in bits 7:0. `rd_X_last` marks the tile's final
@@ -302,8 +307,8 @@ next begins. No level is lost.
 Throughput
 ----------
 
-The block accepts one unit per cycle with no gap between tiles. Only these
-stop it: a reset of `clk`'s domain, the time until the first configuration
+The block accepts one unit per cycle with no gap between the tiles of a
+frame. Only these stop it: a reset of `clk`'s domain, the time until the first configuration
 word has arrived after that reset, the bank hold, and the drain hold of tiles
 shorter than 32 units. The 8K60 4:2:0 load uses 84% of this rate.
 
@@ -353,10 +358,14 @@ at a later frame start.
 
 Status returns by the same handshake in the other direction: the count of
 applied words, a *held* bit for a received word that waits for its frame start,
-the framing error bits and the load error bit of each lane. The `clk` side
-acknowledges a configuration word only after the status word that shows it held
-has been taken by `hclk`, so `STATUS.PENDING` never reads 0 between a commit
-and its apply.
+the framing error bits and the load error bit of each lane. A status word is
+sent when one of these changes and after every capture of a configuration
+word. The `clk` side acknowledges a configuration word only after the status
+word that shows it held has been taken by `hclk`, so `STATUS.PENDING` never
+reads 0 between a commit and its apply. An `hresetn` that lands while `clk`
+waits to acknowledge returns the request toggle to its reset value. The
+`clk` side then keeps the captured word and does not acknowledge it, and takes
+the default word that follows.
 
 Resets
 ------

@@ -3,7 +3,7 @@ package cerise_ram_probe_pkg;
 
   typedef struct {
     longint unsigned cycle_time;
-    string           instance;
+    string           instance_path;
     int unsigned     address;
     logic [63:0]     data;
   } ram_write_t;

@@ -15,8 +15,13 @@ module fakeram_256x64 (
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
+        cerise_ram_probe_pkg::ram_write_t record;
         memory[addr_in] <= wd_in;
-        cerise_ram_probe_pkg::writes.push_back('{$time, $sformatf("%m"), addr_in, wd_in});
+        record.cycle_time = $time;
+        record.instance_path = $sformatf("%m");
+        record.address = 32'(addr_in);
+        record.data = wd_in;
+        cerise_ram_probe_pkg::writes.push_back(record);
       end
       rd_out <= memory[addr_in];
     end
