@@ -61,8 +61,7 @@ A unit is taken in a cycle where `tu_valid` and `tu_ready` are both high.
 `tu_ready` does not depend on `tu_valid` in the same cycle. The source may
 change or drop an offer that was not taken. `tu_ready` is low while
 `rst_n` or its synchronized reset is asserted, until the first configuration
-word has arrived after that reset, and while the bank hold or the drain hold
-is on. With a coder that takes a beat every cycle, the tiles of an 8K frame
+word has arrived after that reset, and while the bank hold is on. With a coder that takes a beat every cycle, the tiles of an 8K frame
 never see `tu_ready` low once the block has its first word (see the
 specification's Plane banks section for short tiles after long ones).
 
@@ -92,7 +91,8 @@ magnitude or run length 1 to 48, with `cl_X_last` on the 144th. A set whose
 discarded at its `cl_X_last` and sets `STATUS.LOAD_ERR` for that lane. Beats
 after the 144th up to the marked one belong to the discarded set.
 
-`cl_X_ready` is low during reset and while a complete set waits for its swap.
+`cl_X_ready` is low during reset, while a complete set waits for its swap,
+and for one cycle after every complete set.
 The swap happens at the next tile start to reach the lane's rate lookup, or at
 once if no tile is open in the lane's rate lookup and trellis stages. A set
 that completes in the same cycle in which a tile start reaches the rate
@@ -162,7 +162,7 @@ Requests that meet
    `COMMIT` while another commit waits                 the later committed word replaces the waiting one; one word is sent
    read of `STATUS` in the cycle of a status update    the old or the new status word, whole; the order is free
    two words received before one frame start           the later replaces the earlier; only it is applied and counted
-   set completes as a tile start reaches rate lookup   the set waits for the next tile start or for no open tile
+   set completes as a tile start reaches rate lookup   used by a tile whose first unit is taken at most 5 cycles before the set's last beat; else it waits
    set completes while no tile is open                 the set becomes active at once and `cl_X_ready` rises
    tile claims a bank still being read in any lane     bank hold: the write side and `tu_ready` stop until it is empty
    framing error                                       as in the specification's table; the sticky bit is set

@@ -39,18 +39,23 @@ the four planes.
    Stage                          Cycles Work
    ============================== ====== ==========================================================
    Port and relay registers       2      capture at the pins, then carry each coefficient to its lane
-   Quantizer                      3      dead zone, 7-step restoring divider, errors of L, L-1 and 0
+   Quantizer                      3      dead zone, restoring divider of two quotient bits a step
    Distortion                     2      three squares, shift, saturation to 16 bits
-   Rate lookup                    1      table reads, times lambda, added to the distortions
+   Rate lookup                    2      table reads, then times lambda and added to the distortions
    Trellis                        1      add-compare-select over three nodes
-   Traceback                      32     register exchange of the node decisions
+   Decision register              1      the node decisions, registered ahead of the exchange
+   Traceback                      31     register exchange of the node decisions, 32 deep
    Commit and bank write          2      level select from the best node, macro write
    ============================== ====== ==========================================================
 
-A unit's levels are written 8 + 31 + 2 = 41 to 43 cycles after it is accepted
-in a stream with no idle cycles, depending on its place in the word
-(see `Latency`_). The final revision adds one weighting stage after the
-distortion.
+The first unit of a word is written 43 cycles after it is accepted in a
+stream with no idle cycles (see `Latency`_). The final revision adds one
+weighting stage after the distortion.
+
+The rate lookup takes two cycles, not the one first planned, because a table
+read, a lambda product and an 18-bit add measured 1028 ps at the slow corner
+before placement. The decision register takes the path from the compare to the
+register exchange out of the trellis loop.
 
 Quantizer
 ---------
@@ -67,6 +72,9 @@ to the components. A step width of zero is taken as one.
    sat = a >= 128 * q
    L   = 127 if sat, else floor(a / q)    0 .. 127
    r   = a - L * q                        (not used when sat)
+
+The division is a restoring divider that settles two quotient bits a step,
+over three cycles.
 
 The candidates are the levels L, L - 1 and 0, with these reconstruction errors.
 The reconstruction of a level n of 1 or more is ``z + n * q``, so the errors
@@ -149,6 +157,12 @@ taken as empty. The next set becomes active, in that lane alone:
 * at once, while no tile is open in the lane's rate-lookup and trellis stages
   (after a tile's last unit has passed the trellis and before the next tile's
   first unit reaches the rate lookup).
+
+The code lengths pass a register at the lane's input, so a set is complete one
+cycle after its last beat is taken, and the first unit of a tile reads the
+tables 7 cycles after it is accepted. A set whose last beat is taken in cycle
+``c`` is therefore used by a tile whose first unit is accepted in cycle
+``c - 5`` or later, if no other tile is open.
 
 While a complete set waits for its swap, `cl_X_ready` is low, so a new load can
 never overwrite a set that is about to become active. A lane with no active
@@ -300,17 +314,18 @@ levels with the lower level in bits 7:0. `rd_X_last` marks the tile's final
 beat and the bank is empty once that beat is taken. A full tile of 2048 levels
 is read in 1024 cycles by a coder that is always ready.
 
-While tiles shorter than 32 units follow each other (framing errors only), the
-hold may also fire for a few cycles so that one tile's drain ends before the
-next begins. No level is lost.
+Tiles shorter than 32 units can close a few cycles apart (framing errors
+only). Each lane queues the words of up to four closed tiles behind its drain,
+which covers the fastest case (a one-unit tile every cycle, one word each), so
+no level is lost and the input is not held.
 
 Throughput
 ----------
 
 The block accepts one unit per cycle with no gap between the tiles of a
-frame. Only these stop it: a reset of `clk`'s domain, the time until the first configuration
-word has arrived after that reset, the bank hold, and the drain hold of tiles
-shorter than 32 units. The 8K60 4:2:0 load uses 84% of this rate.
+frame. Only these stop it: a reset of `clk`'s domain, the time until the first
+configuration word has arrived after that reset, and the bank hold. The 8K60
+4:2:0 load uses 84% of this rate.
 
 Latency
 -------
@@ -323,12 +338,15 @@ The limit is 56 cycles in three forms, for both revisions:
 3. from a tile's last unit to its bank being full.
 
 Unit ``8w`` of a word waits for 31 later units. In a stream with no idle cycles
-this gives 41 cycles from the port to the macro's clock edge in base (port 1,
-relay 1, quantizer 3, distortion 2, rate 1, trellis 1, 31 later units, commit 1),
-and one more in final. At 84% load the 31 later units take about 37 cycles and
-the worst unit sees about 48. The drain bounds form 3 at about 15 cycles,
-whatever the input does after the last unit. A change that adds a stage must
-show the new totals here.
+this gives 43 cycles from the port to the macro's clock edge in base (port 1,
+relay 1, quantizer 3, distortion 2, rate lookup 2, trellis 1, 31 later units,
+decision register 1, word register 1), and 44 in final. At 84% load with the
+idle cycles spread evenly, the 31 later units take about 37 cycles and the
+worst unit sees about 49. Idle cycles in clusters at that load can push a unit
+past 56 (57 was seen at 81% with random clusters), so the bound is stated for
+spread idle cycles. The drain bounds form 3 at 15 cycles, whatever the input
+does after the last unit. A change that adds a stage must show the new totals
+here.
 
 Configuration and frame start
 -----------------------------

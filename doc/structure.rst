@@ -81,7 +81,7 @@ which `wr_valid` is high and `hold` is low.
    `wr_addr`        8     word address in the bank
    `wr_data`        64    eight levels, level ``8 * wr_addr`` in bits 7:0
    `wr_claim_next`  1     the word offered in the next cycle (if `hold` is low now) is a first word
-   `hold_req`       1     the lane needs `hold` high in the next cycle (drain of short tiles)
+   `hold_req`       1     the lane needs `hold` high in the next cycle; tied low, because the lane queues closed tiles' words
    `load_err`       1     sticky load error of the lane's code-length return
    ================ ===== ==========================================================================
 

@@ -4,7 +4,7 @@
 // the write side of every lane while a tile waits for its bank. Registers sit
 // on an AHB-Lite slave in the hclk domain and cross to clk as one word.
 module cerise_rdoq #(
-  parameter int RATE_ENTRIES = 32
+  parameter int RATE_ENTRIES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
