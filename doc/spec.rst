@@ -162,7 +162,8 @@ The code lengths pass a register at the lane's input, so a set is complete one
 cycle after its last beat is taken, and the first unit of a tile reads the
 tables 7 cycles after it is accepted. A set whose last beat is taken in cycle
 ``c`` is therefore used by a tile whose first unit is accepted in cycle
-``c - 5`` or later, if no other tile is open.
+``c - 5`` or later (``c - 6`` in final, whose weighting stage comes first),
+if no other tile is open.
 
 While a complete set waits for its swap, `cl_X_ready` is low, so a new load can
 never overwrite a set that is about to become active. A lane with no active
@@ -345,8 +346,20 @@ idle cycles spread evenly, the 31 later units take about 37 cycles and the
 worst unit sees about 49. Idle cycles in clusters at that load can push a unit
 past 56 (57 was seen at 81% with random clusters), so the bound is stated for
 spread idle cycles. The drain bounds form 3 at 15 cycles, whatever the input
-does after the last unit. A change that adds a stage must show the new totals
-here.
+does after the last unit.
+
+.. table:: Latency in cycles
+
+   ============================================== ==== =====
+   Form                                           Base Final
+   ============================================== ==== =====
+   unit to bank write, no idle cycles             43   44
+   unit to bank write, 84% load spread evenly     49   50
+   last unit of a tile to bank full               15   16
+   first unit accepted to its table read          7    8
+   ============================================== ==== =====
+
+A change that adds a stage must show the new totals here.
 
 Configuration and frame start
 -----------------------------

@@ -16,6 +16,7 @@ crossing. Every lane is the same module, and the bank controls likewise.
    `cerise_lane`             one lane: quantizer to commit, its rate tables and code-length return
    `cerise_quantizer`        dead zone, 7-step restoring divider, candidate errors and validity
    `cerise_distortion`       three squares, shift and saturation
+   `cerise_weighting`        final revision only: the distortions times the activity weight
    `cerise_rate_table`       active and next sets, per-entry clock gates, load from `cl_X`
    `cerise_rate_lookup`      value rates, lambda multipliers and branch metrics
    `cerise_trellis`          add-compare-select over three nodes, zero-run state, best node
@@ -60,6 +61,7 @@ takes its own copy when that unit passes.
    `u_shift`      4     distortion shift of the tile's component
    `u_lambda`     8     lambda
    `u_rdoq`       1     RDOQ enabled for the tile
+   `u_weight`     4     final revision only: activity weight of this unit
    ============== ===== ===============================================
 
 Lane to bank control
