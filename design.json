@@ -28,11 +28,14 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "cerise_tb",
-    "files": ["tb/models/cerise_ram_probe_pkg.sv", "tb/cerise_tb.sv"],
+    "files": ["tb/models/cerise_ram_probe_pkg.sv", "tb/cerise_tb_pkg.sv", "tb/cerise_tb_ahb.sv", "tb/cerise_tb_coder.sv",
+              "tb/cerise_tb_source.sv", "tb/cerise_tb.sv"],
     "inc": ["tb"],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "rtl/cerise_rdoq.sv"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=latency84", "+test=slow_coder", "+test=framing", "+test=tables", "+test=config",
+                 "+test=saturation", "+test=reset_clk", "+test=reset_hclk", "+test=reset_both", "+test=ahb", "+test=vectors"]
   },
   "spec": "doc/spec.rst",
   "model": "model/cerise_model.py",
