@@ -163,7 +163,9 @@ cycle after its last beat is taken, and the first unit of a tile reads the
 tables 7 cycles after it is accepted. A set whose last beat is taken in cycle
 ``c`` is therefore used by a tile whose first unit is accepted in cycle
 ``c - 5`` or later (``c - 6`` in final, whose weighting stage comes first),
-if no other tile is open.
+if no other tile is open. A first unit that the bank hold keeps in front of
+the rate lookup has not entered it, so a set that completes during the hold
+is used by that tile.
 
 While a complete set waits for its swap, `cl_X_ready` is low, so a new load can
 never overwrite a set that is about to become active. A lane with no active

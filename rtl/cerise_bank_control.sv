@@ -124,7 +124,12 @@ module cerise_bank_control (
     end
   end
 
-  assign target_empty = state[claim_bank] == EMPTY;
+  // A first word written now moves the claim on, so the first word offered
+  // next goes to the other bank
+  logic target_bank;
+
+  assign target_bank = claim_bank ^ (write & wr_first);
+  assign target_empty = state[target_bank] == EMPTY;
 
   // Macros
   logic        write_0;

@@ -126,7 +126,11 @@ module cerise_rate_lookup #(
   end
 
   // Tile open in the lookup and trellis stages
+  // A tile's first unit can enter the lookup while the last unit of the tile
+  // ahead is still on its way to the trellis. That last unit closes the tile
+  // only if no later first unit follows it in the read register.
   logic tile_open;
+  logic r_first;
 
   always_ff @(posedge control_clock) begin
     if (reset) begin
@@ -138,7 +142,7 @@ module cerise_rate_lookup #(
       b_valid <= r_valid;
       if (d_valid && d_first) begin
         tile_open <= 1'b1;
-      end else if (b_valid && b_last) begin
+      end else if (b_valid && b_last && !(r_valid && r_first)) begin
         tile_open <= 1'b0;
       end
     end
@@ -206,7 +210,6 @@ module cerise_rate_lookup #(
   logic [2:0]  r_node_valid;
   logic [7:0]  r_signed_level;
   logic [7:0]  r_lambda;
-  logic        r_first;
   logic        r_last;
 
   always_ff @(posedge read_clock) begin
