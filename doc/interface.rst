@@ -77,7 +77,8 @@ Each lane has its own stream. A beat is taken where `rd_X_valid` and
 until it is taken. A tile of ``n`` levels gives ``4 * ceil(n / 8)`` beats in
 level order. Beat ``b`` holds levels ``2b`` (bits 7:0) and ``2b + 1``
 (bits 15:8), each signed 8-bit two's complement; padding levels are 0.
-`rd_X_last` is high on the final beat of each tile. Tiles come out in the order
+`rd_X_last` is high on the final beat of each tile. `rd_X_data` and
+`rd_X_last` have no meaning while `rd_X_valid` is low. Tiles come out in the order
 in which they went in, and a lane's stream never waits for another lane's
 stream, but the write side waits for the slowest lane (the bank hold).
 
@@ -146,7 +147,9 @@ synchronized reset is asserted, so an address phase in the first cycles after
 
 Bits 1 and 4 to 23 are a copy of the last status word received from `clk`.
 They reset to 0 with `hresetn` and are refreshed by the next status word, which
-`clk` sends whenever one of its fields changes. The sticky bits clear only with
+`clk` sends whenever one of its fields changes. The time from a change in
+`clk` to `STATUS` is a few synchronizer round trips and is not bounded by this
+interface; the testbench allows 80 `hclk` cycles. The sticky bits clear only with
 `rst_n`.
 
 Requests that meet
@@ -171,7 +174,7 @@ Requests that meet
    `hresetn` during a status transfer                  `hclk` takes the status word whole or the next one
    first access after `hresetn`                        its address phase waits with `ahb_hreadyout` low, then completes
    first unit after `rst_n`                            waits until the first word has arrived; `tu_ready` is low until then
-   first beat after `rst_n` on `cl_X`                  `cl_X_ready` is low in reset and rises 5 `clk` cycles after `rst_n` rises
+   first beat after `rst_n` on `cl_X`                  `cl_X_ready` is low in reset and rises 5 `clk` cycles after `rst_n` rises (3 with `scan_mode` high)
    =================================================== ========================================================================
 
 Resets

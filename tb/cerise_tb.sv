@@ -716,6 +716,54 @@ module cerise_tb;
     // rst_n clears the load error bits
     clk_reset(16);
     check_status("tables after rst_n");
+
+    // S1 after rst_n: with no tile open yet, a complete set becomes active at
+    // once, so a second set sent behind it waits only the one cycle of
+    // cl_X_ready low. Its tile must then use the second set.
+    send_sets(LENGTHS_UNIFORM);
+    send_sets(LENGTHS_UNIFORM);
+    check_set_gap("two sets after rst_n", 2);
+    bench::queue_tile(0, 128);
+    bench::queue_tile(1, 64);
+    finish_traffic("two sets after rst_n");
+    check_status("two sets after rst_n");
+
+    // A pause after every length leaves each beat in the lane's input register
+    // for a second cycle, which must not write its entry again
+    for (int lane = 0; lane < LANES; lane++) coder_pause_every_beat[lane] = 1;
+    send_sets(LENGTHS_UNIFORM);
+    wait_sets();
+    for (int lane = 0; lane < LANES; lane++) coder_pause_every_beat[lane] = 0;
+    bench::queue_tile(0, 256);
+    bench::queue_tile(1, 256);
+    finish_traffic("sets with a pause after every length");
+  endtask
+
+  // Cycles between the last beat of one set and the first of the next, in every lane
+  task automatic check_set_gap(string what, int expected);
+    int     beats[LANES] = '{default: 0};
+    longint last_beat[LANES];
+    int     gap[LANES] = '{default: -1};
+    longint limit = cycle + 2 * LENGTHS + 400;
+    bit     done = 0;
+
+    while (!done && cycle < limit) begin
+      @(posedge clk);
+      done = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (cl_valid[lane] && cl_ready[lane]) begin
+          beats[lane]++;
+          if (beats[lane] == LENGTHS) last_beat[lane] = cycle;
+          if (beats[lane] == LENGTHS + 1) gap[lane] = int'(cycle - last_beat[lane]);
+        end
+        if (gap[lane] < 0) done = 0;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (gap[lane] != expected)
+        bench::fail($sformatf("%s: lane %s took the next set's first length %0d cycles after a set's last, expected %0d", what,
+                              bench::lane_name(lane), gap[lane], expected));
+    end
   endtask
 
   task automatic test_config();
@@ -800,6 +848,30 @@ module cerise_tb;
     if (applied_count != count_before + 1) bench::fail("bench reference: queued commits applied more than one word");
     check_status("queued commits");
     check_registers("queued commits");
+    component_during_hold();
+  endtask
+
+  // The component of a tile is its first unit's, also when the bank hold keeps
+  // that unit waiting in the block while the next unit offers another one. The
+  // third tile's claim holds the input with both banks full, and its length
+  // moves the onset of the hold across the fourth tile's first unit.
+  task automatic component_during_hold();
+    longint hold_before;
+
+    for (int units = 36; units <= 48; units++) begin
+      for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 1;
+      hold_before = hold_cycles;
+      bench::queue_tile(0, 64);
+      bench::queue_tile(1, 64);
+      bench::queue_tile(2, units);
+      bench::queue_tile(1, 64);
+      for (int i = unit_queue.size() - 63; i < unit_queue.size(); i++) unit_queue[i].component = 0;
+      wait_clk(400);
+      if (hold_cycles == hold_before) bench::fail($sformatf("a tile of %0d units after two full banks did not hold the input", units));
+      for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 0;
+      finish_traffic($sformatf("component during the hold, %0d units", units));
+    end
+    check_status("component during the hold");
   endtask
 
   task automatic test_saturation();
@@ -907,7 +979,44 @@ module cerise_tb;
     end
     $display("FIGURE reset_clk_cl_ready_cycles %0d", cl_rise_max);
     $display("FIGURE reset_clk_first_unit_cycles %0d", first_unit_max);
+    reset_with_beats_offered();
     bench::note($sformatf("%0d configuration words sent", words_sent));
+  endtask
+
+  // rst_n while every coder stalls with a beat on its port. The reset empties
+  // the banks, so no beat may be offered after it until a new tile is full.
+  task automatic reset_with_beats_offered();
+    longint limit;
+    bit     offered;
+
+    for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 1;
+    bench::queue_tile(0, 128);
+    bench::queue_tile(1, 64);
+    bench::queue_tile(2, 64);
+    limit = cycle + 2000;
+    offered = 0;
+    while (!offered && cycle < limit) begin
+      @(posedge clk);
+      offered = rd_valid[0] && rd_valid[1] && rd_valid[2] && rd_valid[3];
+    end
+    if (!offered) bench::fail("stalled coders: no beat offered in every lane before rst_n");
+    wait_clk(5);
+    clk_reset(16);
+
+    for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 0;
+    limit = cycle + 200;
+    while (cycle < limit) begin
+      @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (rd_valid[lane]) bench::fail($sformatf("rd_%s_valid high after rst_n with no tile written", bench::lane_name(lane)));
+      end
+    end
+
+    send_sets(LENGTHS_REALISTIC);
+    bench::queue_tile(0, 128);
+    bench::queue_tile(1, 64);
+    finish_traffic("rst_n with beats offered");
+    check_status("rst_n with beats offered");
   endtask
 
   // R10, S4 and S5: hresetn alone in each cycle of a transfer
@@ -968,6 +1077,49 @@ module cerise_tb;
       check_registers($sformatf("both resets, round %0d", i));
       check_status($sformatf("both resets, round %0d", i));
     end
+    resets_in_scan_mode();
+  endtask
+
+  // With scan_mode high and scan_en low, each reset acts straight from its pin,
+  // so its release skips the synchronizer's two cycles: cl_X_ready is first
+  // seen high at the fourth edge, and the first access is not held.
+  task automatic resets_in_scan_mode();
+    int cl_rise = -1;
+
+    scan_mode = 1'b1;
+    @(posedge clk);
+    #0.1;
+    assert_clk_reset();
+    assert_hclk_reset();
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        #0.1;
+        release_clk_reset();
+        while (cl_rise < 0 && cycle < clk_release_cycle + 100) begin
+          @(posedge clk);
+          if (cl_ready[0] && cl_ready[1] && cl_ready[2] && cl_ready[3]) cl_rise = int'(cycle - clk_release_cycle);
+        end
+      end
+      begin
+        repeat (8) @(posedge hclk);
+        #0.1;
+        release_hclk_reset();
+        write_register(REG_DEADZONE, 32'd9);
+        if (u_ahb.extended_cycles != 0)
+          bench::fail($sformatf("scan_mode: the first access after hresetn was held %0d cycles", u_ahb.extended_cycles));
+      end
+    join
+    if (cl_rise != 4) bench::fail($sformatf("scan_mode: cl_X_ready first seen high at edge %0d after rst_n rose, expected 4", cl_rise));
+    wait_clk(4);
+    scan_mode = 1'b0;
+
+    send_sets(LENGTHS_REALISTIC);
+    bench::queue_tile(0, 128);
+    bench::queue_tile(1, 64);
+    finish_traffic("resets in scan_mode");
+    check_registers("resets in scan_mode");
+    check_status("resets in scan_mode");
   endtask
 
   task automatic test_ahb();

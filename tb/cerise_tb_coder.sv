@@ -127,6 +127,7 @@ module cerise_tb_coder #(
       else if (cl_valid && !cl_ready) begin
       end else if (beat == current.beats - 1 && units_accepted < current.release_units) cl_valid <= 1'b0;
       else if (coder_gap_percent[LANE] > 0 && $urandom_range(99) < coder_gap_percent[LANE]) cl_valid <= 1'b0;
+      else if (coder_pause_every_beat[LANE] && cl_valid) cl_valid <= 1'b0;
       else begin
         cl_valid <= 1'b1;
         cl_data <= length_of(beat);
