@@ -525,6 +525,13 @@ core area less the macros and their halos, and a project script measures it.
 The outline is sized so that the final netlist fills 55% and the base about
 51% on that basis. The tool's own figure counts macros and reads higher.
 
+The outline was set at RTL freeze from the synthesized final netlist
+(9,454 um2 of cells with scan flops, 5,618 um2 of macros and 1,815 um2 of
+halos): a core of 232.848 by 105.840 um inside a die of 237.168 by 110.160 um
+(26,126 um2, 2.15 to 1), in which the final netlist fills 54.9% and the base
+51.9%. Both revisions use this outline, pin placement, macro placement and
+power grid.
+
 Size
 ----
 
@@ -544,10 +551,18 @@ Size
    Clock tree, repair and hold buffers              5,000
    ================================================ =========
 
-This makes about 47,500 for base at 32 entries, and the weighting adds about
-3,800 in final. The tables and their lookups add about 320 instances an entry,
-so `RATE_ENTRIES` is set after the first synthesis to come nearest 50,000
-placed instances. The eight macros are 16.72 um by 42.0 um, 5,618 um2 in all.
+This made about 47,500 for base at 32 entries, and the weighting about 3,800
+more in final. The first synthesis gave 68,910 cells at 32 entries, with the
+lanes at about 16,900 cells each against the 9,500 planned, and each entry
+costs about 150 cells a lane rather than 80. `RATE_ENTRIES` is therefore 16,
+the least accepted, which comes nearest 50,000: 60,247 cells at synthesis and
+60,307 cells with 4,443 taps once placed, before the clock tree. The planned
+size is corrected to about 65,000 placed instances in base and 69,000 in
+final (4,017 more cells at synthesis). Nothing was padded or cut. The eight
+macros are 16.72 um by 42.0 um, 5,618 um2 in all.
+
+The RTL is frozen. A later change needs a reason from a report, a review or a
+failing test, and shows it in its record.
 
 Final revision
 --------------

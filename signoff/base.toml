@@ -1,4 +1,6 @@
 # Base revision: the frozen floorplan's own build
+include = "signoff/power_sources.toml"
+
 [files]
 synth = "build/base/synth/cerise_rdoq.v"
 odb = "build/base/final/cerise_rdoq.odb"

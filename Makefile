@@ -1,0 +1,115 @@
+# Cerise-RDOQ build: flow stages, project checks and sign-off runs
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/config.mk
+
+BUILD_ROOT ?= build
+B := $(BUILD_ROOT)/$(REVISION)
+export BUILD_DIR := $(B)
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= build/signoff
+
+RUN := taskset -c $(FLOW_CPUS)
+OPENROAD := $(RUN) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+YOSYS := $(RUN) yosys
+
+# A stage's stamp holds the hashes of its inputs and settings. It is rewritten only when they change,
+# so a stage reruns when the content of an input changes and never for a date alone.
+define stamp
+@mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage's tool writes its log beside the output, and the end of the log is shown when it fails.
+define run
+@echo "$(notdir $(@D)): $(1)"; if ! $(1) > $(@D)/$(notdir $(@D)).log 2>&1; then \
+  tail -n 40 $(@D)/$(notdir $(@D)).log; exit 1; fi
+endef
+
+.PHONY: all synth floorplan power scan place check-floorplan early function power-sources \
+  check-power-sources picture ci clean FORCE
+all: place
+
+# Synthesis
+synth: $(B)/synth/$(DESIGN).v
+$(B)/synth/inputs.sha256: $(RTL_FILES) flow/synth.tcl flow/platform.tcl FORCE
+	$(call stamp,$(SYNTH_VT) $(SYNTH_ABC_DELAY_PS) $(SYNTH_DONT_USE) $(RATE_ENTRIES))
+$(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha256
+	$(call run,$(YOSYS) -c flow/synth.tcl)
+
+# Floorplan: outline, rows, tracks, macros, pins and taps
+floorplan: $(B)/floorplan/$(DESIGN).odb
+$(B)/floorplan/inputs.sha256: $(B)/synth/$(DESIGN).v flow/floorplan.tcl flow/pins.tcl flow/setup.tcl \
+  flow/platform.tcl FORCE
+	$(call stamp,$(SYNTH_VT) $(CORE_UTILIZATION) $(CORE_SIZE) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) \
+	  $(MACRO_CHANNEL) $(LANE_ORDER) $(PIN_LAYERS) $(PIN_PITCH) $(TAP_DISTANCE))
+$(B)/floorplan/$(DESIGN).odb: $(B)/floorplan/inputs.sha256
+	$(call run,$(OPENROAD) flow/floorplan.tcl)
+
+# Power grid and the modeled bump pads
+power: $(B)/power/$(DESIGN).odb
+$(B)/power/inputs.sha256: $(B)/floorplan/$(DESIGN).odb flow/power.tcl flow/setup.tcl flow/platform.tcl FORCE
+	$(call stamp,$(BUMP_PITCH) $(BUMP_SIZE))
+$(B)/power/$(DESIGN).odb: $(B)/power/inputs.sha256
+	$(call run,$(OPENROAD) flow/power.tcl)
+$(B)/power/power_sources.toml: $(B)/power/$(DESIGN).odb
+
+# Scan flops in place of the plain ones
+scan: $(B)/scan/$(DESIGN).odb
+$(B)/scan/inputs.sha256: $(B)/power/$(DESIGN).odb flow/scan.tcl flow/setup.tcl flow/platform.tcl FORCE
+	$(call stamp,$(SYNTH_VT))
+$(B)/scan/$(DESIGN).odb: $(B)/scan/inputs.sha256
+	$(call run,$(OPENROAD) flow/scan.tcl)
+
+# Placement
+place: $(B)/place/$(DESIGN).odb
+$(B)/place/inputs.sha256: $(B)/scan/$(DESIGN).odb flow/place.tcl flow/report.tcl flow/setup.tcl \
+  flow/platform.tcl $(sort $(FUNC_SDC) $(wildcard constraints/*.sdc)) FORCE
+	$(call stamp,$(SYNTH_VT) $(FUNC_SDC) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CLOCK_WIRE_LAYER) $(PLACE_DENSITY))
+$(B)/place/$(DESIGN).odb: $(B)/place/inputs.sha256
+	$(call run,$(OPENROAD) flow/place.tcl)
+
+# Project checks
+CHECK_DB ?= $(B)/place/$(DESIGN).odb
+check-floorplan:
+	@mkdir -p $(B)/check
+	@status=0; CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(B)/check/check_floorplan.log 2>&1 \
+	  || status=$$?; grep -E '^(PASS|FAIL) |^check_floorplan' $(B)/check/check_floorplan.log || tail -n 20 $(B)/check/check_floorplan.log; \
+	  exit $$status
+
+power-sources: $(B)/power/power_sources.toml
+	cp $< signoff/power_sources.toml
+
+check-power-sources: $(B)/power/power_sources.toml
+	@cmp $< signoff/power_sources.toml || { echo "signoff/power_sources.toml is not the grid's: run make power-sources"; exit 1; }
+
+picture:
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(OPENROAD) -log $(B)/place/picture.log flow/picture.tcl > /dev/null
+
+# Sign-off runs
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/$(DESIGN).odb --out $(SIGNOFF_OUT)/early
+
+# Continuous integration: every step runs, and the flow's checks only once the placed database exists
+ci:
+	@failed=0; \
+	for step in function xcheck place check-floorplan early; do \
+	  if [ "$$step" != function ] && [ "$$step" != place ] && [ "$$placed" = no ]; then \
+	    echo "CI FAIL $$step (not run: no placed database)"; failed=1; continue; fi; \
+	  if $(MAKE) --no-print-directory $$step; then echo "CI PASS $$step"; \
+	  else echo "CI FAIL $$step"; failed=1; [ "$$step" = place ] && placed=no; fi; \
+	done; exit $$failed
+
+clean:
+	rm -rf $(B)
+
+-include tests/xcheck/xcheck.mk
+include eco/eco.mk

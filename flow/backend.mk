@@ -1,0 +1,141 @@
+# Back end of the flow: scan chains, clock trees, routing, GDS and views, and the checks on them.
+# Included by the Makefile, whose stamp and run macros and settings it uses.
+
+# Clock trees and timing repair
+export CTS_BUFFERS = x12f
+export CTS_MAX_SLEW = 60
+export CTS_BUFFER_DISTANCE = 40
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 10
+
+# Routing
+export ROUTE_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2
+export ROUTE_ITERATIONS = 64
+export FILL_CELLS = FILLER FILLERxp5
+
+# Final layout: the routed database, or the ECO round on it
+export FINAL_START = route
+
+# Views
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VT_TAGS := $(patsubst %VT,%,$(SYNTH_VT))
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+GDS_CELLS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+BACKEND_TCL = flow/corners.tcl flow/setup.tcl flow/platform.tcl $(wildcard constraints/*.sdc)
+
+.PHONY: stitch cts route eco final views backend clock-reports scan-shift check-slvt check-final-floorplan \
+  check-port-skew check-pin-order backend-checks
+
+# Scan chains, port buffers and the scan enable tree
+stitch: $(B)/stitch/$(DESIGN).odb
+$(B)/stitch/inputs.sha256: $(B)/place/$(DESIGN).odb flow/stitch.tcl flow/setup.tcl flow/platform.tcl \
+  $(wildcard constraints/*.sdc) FORCE
+	$(call stamp,$(SYNTH_VT) $(LANE_ORDER) $(CLOCK_WIRE_LAYER))
+$(B)/stitch/$(DESIGN).odb: $(B)/stitch/inputs.sha256
+	$(call run,$(OPENROAD) flow/stitch.tcl)
+$(B)/stitch/chains.txt: $(B)/stitch/$(DESIGN).odb
+
+# Clock trees and repair at the slow and fast corners
+cts: $(B)/cts/$(DESIGN).odb
+$(B)/cts/inputs.sha256: $(B)/stitch/$(DESIGN).odb flow/cts.tcl flow/report.tcl $(BACKEND_TCL) FORCE
+	$(call stamp,$(SYNTH_VT) $(CLOCK_WIRE_LAYER) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CTS_BUFFERS) \
+	  $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(B)/cts/$(DESIGN).odb: $(B)/cts/inputs.sha256
+	$(call run,$(OPENROAD) flow/cts.tcl)
+
+# Routing and fill
+route: $(B)/route/$(DESIGN).odb
+$(B)/route/inputs.sha256: $(B)/cts/$(DESIGN).odb flow/route.tcl flow/report.tcl $(BACKEND_TCL) FORCE
+	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) \
+	  $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(B)/route/$(DESIGN).odb: $(B)/route/inputs.sha256
+	$(call run,$(OPENROAD) flow/route.tcl)
+
+# ECO round on the routed layout, for the last violations
+eco: $(B)/eco/$(DESIGN).odb
+$(B)/eco/inputs.sha256: $(B)/route/$(DESIGN).odb flow/eco.tcl $(BACKEND_TCL) FORCE
+	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
+	  $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(B)/eco/$(DESIGN).odb: $(B)/eco/inputs.sha256
+	$(call run,$(OPENROAD) flow/eco.tcl)
+
+# Final database, DEF, parasitics, GDS and picture
+final: $(B)/final/$(DESIGN).gds runs/$(DESIGN)_$(REVISION)_routed.png
+$(B)/final/inputs.sha256: $(B)/$(FINAL_START)/$(DESIGN).odb flow/final.tcl flow/report.tcl $(BACKEND_TCL) FORCE
+	$(call stamp,$(SYNTH_VT) $(FINAL_START))
+$(B)/final/$(DESIGN).odb: $(B)/final/inputs.sha256
+	$(call run,$(OPENROAD) flow/final.tcl)
+$(B)/final/$(DESIGN).def $(B)/final/$(DESIGN).spef: $(B)/final/$(DESIGN).odb
+$(B)/final/$(DESIGN).gds: $(B)/final/$(DESIGN).def flow/gds.py
+	$(RUN) $(PYTHON_EXE) flow/gds.py --def $< --gds $@ --top $(DESIGN) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --cells $(GDS_CELLS) \
+	  --black-box '$(MACRO_MASTER)' > $(@D)/gds.log 2>&1 || { tail -n 40 $(@D)/gds.log; exit 1; }
+	@tail -n 1 $(@D)/gds.log
+runs/$(DESIGN)_$(REVISION)_routed.png: $(B)/final/$(DESIGN).odb flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(OPENROAD) flow/picture_routed.tcl \
+	  > $(B)/final/picture.log 2>&1 || { tail -n 20 $(B)/final/picture.log; exit 1; }
+
+# Hand-off views: Liberty a corner and SDC a mode, each in a session of its own
+VIEWS = $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib $(B)/views/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(B)/views/$(DESIGN)_$(mode).sdc) \
+  $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN)_pins.txt $(B)/views/$(DESIGN).gds
+views: $(VIEWS)
+$(B)/views/$(DESIGN)_%.lib: $(B)/final/$(DESIGN).odb flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(@D)/liberty_$*.log 2>&1 \
+	  || { tail -n 40 $(@D)/liberty_$*.log; exit 1; }
+$(B)/views/$(DESIGN)_%.sdc: $(B)/final/$(DESIGN).odb flow/views.tcl constraints/cerise_rdoq_%.sdc
+	@mkdir -p $(@D)
+	VIEW=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(@D)/sdc_$*.log 2>&1 \
+	  || { tail -n 40 $(@D)/sdc_$*.log; exit 1; }
+# The kit has one set of extraction rules, so each corner's SPEF is the one extraction.
+$(B)/views/$(DESIGN)_%.spef: $(B)/final/$(DESIGN).spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN)_pins.txt &: $(B)/final/$(DESIGN).odb flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=abstract $(OPENROAD) flow/views.tcl > $(@D)/abstract.log 2>&1 \
+	  || { tail -n 40 $(@D)/abstract.log; exit 1; }
+$(B)/views/$(DESIGN).gds: $(B)/final/$(DESIGN).gds
+	cp $< $@
+
+backend: views
+
+# Clock reports after the tree and on the final layout
+CLOCK_REPORTS = $(foreach stage,cts final,$(foreach corner,$(VIEW_CORNERS),$(B)/$(stage)/clock_$(corner).txt))
+clock-reports: $(CLOCK_REPORTS)
+$(B)/cts/clock_%.txt: $(B)/cts/$(DESIGN).odb scripts/clock_report.tcl
+	STAGE=cts CORNER=$* $(OPENROAD) scripts/clock_report.tcl > $(@D)/clock_$*.log 2>&1 \
+	  || { tail -n 40 $(@D)/clock_$*.log; exit 1; }
+$(B)/final/clock_%.txt: $(B)/final/$(DESIGN).odb scripts/clock_report.tcl
+	STAGE=final CORNER=$* $(OPENROAD) scripts/clock_report.tcl > $(@D)/clock_$*.log 2>&1 \
+	  || { tail -n 40 $(@D)/clock_$*.log; exit 1; }
+
+# Project checks on the final layout and its views
+scan-shift: $(B)/views/$(DESIGN).v $(B)/stitch/chains.txt
+	$(RUN) python3 scripts/scan_shift.py --netlist $< --chains $(B)/stitch/chains.txt \
+	  --work $(B)/check/scan_shift --threads $(FLOW_THREADS) | tail -n 3
+
+check-slvt: $(B)/views/$(DESIGN).v
+	python3 scripts/check_slvt.py $<
+
+check-final-floorplan: $(B)/final/$(DESIGN).odb
+	@mkdir -p $(B)/check
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl > $(B)/check/check_floorplan_final.log 2>&1 \
+	  || { tail -n 40 $(B)/check/check_floorplan_final.log; exit 1; }
+	@tail -n 1 $(B)/check/check_floorplan_final.log
+
+check-port-skew: $(B)/final/$(DESIGN).odb
+	@mkdir -p $(B)/check
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	  STAGE=final CORNER=$$corner $(OPENROAD) scripts/port_skew.tcl > $(B)/check/port_skew_$$corner.log 2>&1 \
+	    || failed=1; grep -h "^PORT SKEW" $(B)/check/port_skew_$$corner.log || failed=1; \
+	done; exit $$failed
+
+check-pin-order: $(B)/views/$(DESIGN)_pins.txt
+	python3 scripts/check_pin_order.py $<
+
+backend-checks: scan-shift check-slvt check-final-floorplan check-port-skew check-pin-order

@@ -1,0 +1,19 @@
+Cerise-RDOQ runs
+================
+
+One row a run of the flow. Timing is at the slow corner with ideal clocks before the clock tree, with
+scan flops, clock gates, 5% derates and the uncertainties of the specification in. Areas are standard
+cells without taps. Each run that decided something has its own record beside this table.
+
+.. table:: Runs
+
+   ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
+   Run                RTL               Stage     clk WNS (ps) clk TNS (ps) hclk WNS (ps) Hold WNS (ps) Overflow DRC Cells  Area (um2)
+   ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
+   `first_synthesis`_ c6cfd65           synthesis                                                                    60,460 8,220
+   `first_placement`_ 8e76044 and edits placement −29.3        −812         +476.0        −7.0          0            60,307 8,960
+   `first_placement`_ c6cfd65           placement −39.2        −1,348       +444.4        −6.6          0            60,365 8,964
+   ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
+
+.. _first_synthesis: first_synthesis.rst
+.. _first_placement: first_placement.rst
