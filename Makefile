@@ -85,8 +85,9 @@ check-floorplan:
 power-sources: $(B)/power/power_sources.toml
 	cp $< signoff/power_sources.toml
 
-check-power-sources: $(B)/power/power_sources.toml
-	@cmp $< signoff/power_sources.toml || { echo "signoff/power_sources.toml is not the grid's: run make power-sources"; exit 1; }
+check-power-sources:
+	@cmp $(B)/power/power_sources.toml signoff/power_sources.toml \
+	  || { echo "signoff/power_sources.toml is not the grid's: run make power-sources"; exit 1; }
 
 picture:
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(OPENROAD) -log $(B)/place/picture.log flow/picture.tcl > /dev/null
@@ -101,7 +102,7 @@ early:
 # Continuous integration: every step runs, and the flow's checks only once the placed database exists
 ci:
 	@failed=0; \
-	for step in function xcheck place check-floorplan early; do \
+	for step in function xcheck place check-floorplan check-power-sources early; do \
 	  if [ "$$step" != function ] && [ "$$step" != place ] && [ "$$placed" = no ]; then \
 	    echo "CI FAIL $$step (not run: no placed database)"; failed=1; continue; fi; \
 	  if $(MAKE) --no-print-directory $$step; then echo "CI PASS $$step"; \
