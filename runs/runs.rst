@@ -13,7 +13,9 @@ cells without taps. Each run that decided something has its own record beside th
    `first_synthesis`_ c6cfd65           synthesis                                                                    60,460 8,220
    `first_placement`_ 8e76044 and edits placement −29.3        −812         +476.0        −7.0          0            60,307 8,960
    `first_placement`_ c6cfd65           placement −39.2        −1,348       +444.4        −6.6          0            60,365 8,964
+   `frozen_outline`_  6984c0f           placement −26.9        −1,095       +465.4        −7.2          0            60,377 8,966
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
+.. _frozen_outline: frozen_outline.rst

@@ -10,7 +10,7 @@ hardened flat in ASAP7 at 891 MHz with eight 256x64 SRAM macros, in a base
 revision and a final revision that adds activity-adaptive distortion
 weighting.
 
-![Placed base design](runs/cerise_rdoq_base_placed.png)
+![Placed base design, frozen outline (run frozen_outline, 6984c0f)](runs/cerise_rdoq_base_placed.png)
 
 The design is **not signed off**. The state of each target is in the table
 below and every open item is listed in `signoff/pending`.
@@ -22,15 +22,15 @@ described in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | placed WNS -29.3 ps (ideal clock); +0.1 ps after the clock tree, estimated parasitics | first_placement, 8e76044; first clock tree, 8e76044 |
-| `hclk` period | 2000 ps, setup uncertainty 60 ps | placed WNS +476 ps; +424 ps after the clock tree | first_placement, 8e76044 |
-| Hold | 8 ps uncertainty | -7.0 ps placed (ideal clocks); +10.0 ps after the clock tree | first_placement, first clock tree, 8e76044 |
+| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | placed WNS -26.9 ps (ideal clock, within the -56 ps aimed for); +0.1 ps after a first clock tree on an earlier placement, estimated parasitics | frozen_outline, 6984c0f; first clock tree on first_placement, 8e76044 |
+| `hclk` period | 2000 ps, setup uncertainty 60 ps | placed WNS +465.4 ps; +424 ps after the first clock tree | frozen_outline, 6984c0f; first clock tree, 8e76044 |
+| Hold | 8 ps uncertainty | -7.2 ps placed (ideal clocks); +10.0 ps after the first clock tree | frozen_outline, 6984c0f; first clock tree, 8e76044 |
 | Throughput | 1000 units per kcycle, no gap between tiles | 1000 (15,360 units in 15,360 cycles) | bench `workload`, 18215bb |
 | Latency, port to bank write | at most 56 cycles | base 43 gap-free, 49 at 84% spread load, 15 last unit to full bank; final 44, 50, 16 | bench `workload` and `latency84`, 18215bb; final patch, e4ef84b |
-| Size | about 50,000 instances (base) | 60,307 cells and 4,443 taps placed at `RATE_ENTRIES` 16, the smallest accepted | first_placement, 8e76044 |
+| Size | about 50,000 instances (base); corrected to about 65,000 | 60,377 cells and 4,443 taps placed at `RATE_ENTRIES` 16, the smallest accepted | frozen_outline, 6984c0f |
 | Final revision size | about 8% more logic | +4,017 cells, +6.7% (+494.5 um2, +6.1%) at synthesis | final synthesis, e4ef84b |
 | Outline | about 2.2:1, final at 55%, base about 51% | die 237.168 x 110.160 um (core 232.848 x 105.840 um): final 54.9%, base 51.9% | final floorplan, e4ef84b |
-| Utilization basis | cells over core less macros and halos | 51.1% in the provisional outline | first_placement, 8e76044 |
+| Base utilization, plan's basis | about 51% | 52.1% placed in the frozen outline | frozen_outline, 6984c0f |
 | SLVT share | at most 28% of cells | not measured on a final netlist; synthesis maps LVT and RVT only | - |
 | Static IR drop | within 2% per rail at 3 mW a macro | not measured yet | - |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants, 18215bb |
