@@ -14,8 +14,11 @@ cells without taps. Each run that decided something has its own record beside th
    `first_placement`_ 8e76044 and edits placement −29.3        −812         +476.0        −7.0          0            60,307 8,960
    `first_placement`_ c6cfd65           placement −39.2        −1,348       +444.4        −6.6          0            60,365 8,964
    `frozen_outline`_  6984c0f           placement −26.9        −1,095       +465.4        −7.2          0            60,377 8,966
+   `first_route`_     8e76044 and edits tree      +0.1         0            +424.2        +10.0                      60,307 8,960
+   `first_route`_     8e76044 and edits groute    −16.6        −25          +424.2        +10.0         0            60,307 8,960
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _frozen_outline: frozen_outline.rst
+.. _first_route: first_route.rst

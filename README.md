@@ -36,7 +36,7 @@ described in `runs/`.
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants, 18215bb |
 | Coverage | 90% of lines and branches | 100% of lines (710), 100% of branches (304) | signoff coverage, 18215bb |
 | Clock-pin slew, typical | at most 60 ps | 146.7 ps after the first clock tree | first clock tree, 8e76044 |
-| DRC, LVS, routing | clean | not routed yet | - |
+| DRC, LVS, routing | clean | global route without overflow (clk -16.6 ps after repair); first detailed pass 9,709 markers, not converged; no GDS | first_route, 8e76044 |
 | Sign-off | SIGNOFF PASS in both revisions | no whole run yet: lock, design, bench, mutants and coverage pass | signoff function checks, 18215bb |
 
 ## Using the repository
