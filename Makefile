@@ -32,7 +32,7 @@ define run
 endef
 
 .PHONY: all synth floorplan power scan place check-floorplan early function power-sources \
-  check-power-sources picture ci clean FORCE
+  check-power-sources picture signoff ci clean FORCE
 all: place
 
 # Synthesis
@@ -99,6 +99,12 @@ function:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/$(DESIGN).odb --out $(SIGNOFF_OUT)/early
 
+# Whole sign-off of the routed layout, then the project's own checks on it. Both run whatever the
+# other gives, and the target fails if either does.
+signoff: final views clock-reports
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	  $(MAKE) --no-print-directory -k backend-checks || status=1; exit $$status
+
 # Continuous integration: every step runs, and the flow's checks only once the placed database exists
 ci:
 	@failed=0; \
@@ -113,4 +119,5 @@ clean:
 	rm -rf $(B)
 
 -include tests/xcheck/xcheck.mk
+include flow/backend.mk
 include eco/eco.mk

@@ -50,22 +50,21 @@ $(B)/cts/$(DESIGN).odb: $(B)/cts/inputs.sha256
 route: $(B)/route/$(DESIGN).odb
 $(B)/route/inputs.sha256: $(B)/cts/$(DESIGN).odb flow/route.tcl flow/report.tcl $(BACKEND_TCL) FORCE
 	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) \
-	  $(FILL_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	  $(SETUP_MARGIN) $(HOLD_MARGIN))
 $(B)/route/$(DESIGN).odb: $(B)/route/inputs.sha256
 	$(call run,$(OPENROAD) flow/route.tcl)
 
 # ECO round on the routed layout, for the last violations
 eco: $(B)/eco/$(DESIGN).odb
 $(B)/eco/inputs.sha256: $(B)/route/$(DESIGN).odb flow/eco.tcl $(BACKEND_TCL) FORCE
-	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
-	  $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 $(B)/eco/$(DESIGN).odb: $(B)/eco/inputs.sha256
 	$(call run,$(OPENROAD) flow/eco.tcl)
 
 # Final database, DEF, parasitics, GDS and picture
 final: $(B)/final/$(DESIGN).gds runs/$(DESIGN)_$(REVISION)_routed.png
 $(B)/final/inputs.sha256: $(B)/$(FINAL_START)/$(DESIGN).odb flow/final.tcl flow/report.tcl $(BACKEND_TCL) FORCE
-	$(call stamp,$(SYNTH_VT) $(FINAL_START))
+	$(call stamp,$(SYNTH_VT) $(FINAL_START) $(FILL_CELLS))
 $(B)/final/$(DESIGN).odb: $(B)/final/inputs.sha256
 	$(call run,$(OPENROAD) flow/final.tcl)
 $(B)/final/$(DESIGN).def $(B)/final/$(DESIGN).spef: $(B)/final/$(DESIGN).odb

@@ -5,8 +5,8 @@ export REVISION ?= base
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # Machine
-FLOW_THREADS ?= 4
-FLOW_CPUS ?= 0-3
+FLOW_THREADS ?= 8
+FLOW_CPUS ?= 0-7
 
 # Synthesis
 # LVT first gives the flops; SLVT is left to timing repair, which may use it where a path needs it.

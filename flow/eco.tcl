@@ -76,8 +76,7 @@ puts "ECO: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
-# Fill again, and supplies of the new cells
-filler_placement [lmap cell $::env(FILL_CELLS) {string cat $cell _ASAP7_75t_$first_tag}]
+# Supplies of the new cells; the final stage fills the rows again
 check_placement -verbose
 global_connect
 

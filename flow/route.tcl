@@ -1,4 +1,4 @@
-# Global routing with repair, antennas, detailed routing and fill
+# Global routing with repair, antennas and detailed routing
 
 set start cts
 set corners {slow fast}
@@ -53,11 +53,6 @@ if {[check_antennas -report_file $report_dir/antennas.txt]} {
   detailed_route -output_drc $report_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 
-# Fill
-# Only filler cells go in after routing: decap cells carry metal that can break spacing to wires.
-# The taps stay where the floorplan put them.
-filler_placement [lmap cell $::env(FILL_CELLS) {string cat $cell _ASAP7_75t_$first_tag}]
-check_placement -verbose
 global_connect
 
 write_db $build/route/$design.odb

@@ -171,10 +171,17 @@ judge utilization [expr {$utilization >= $low && $utilization <= $high}] [format
   "%.1f%% of %.0f um2 free core (cells %.0f um2), limits %.1f%% to %.1f%%" [expr {100 * $utilization}] \
   [expr {$free / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}] [expr {100 * $low}] [expr {100 * $high}]]
 
-# Outline: a rectangle of about 2.2 to 1, long edge south
+# Outline: a rectangle of about 2.2 to 1, long edge south, and once frozen exactly the frozen core
 set aspect [expr {double([$core dx]) / [$core dy]}]
-judge outline [expr {abs($aspect - $::env(CORE_ASPECT)) <= 0.1}] [format "core %.3f x %.3f um, %.2f to 1" \
-  [um [$core dx]] [um [$core dy]] $aspect]
+set frozen_core 1
+set frozen_note ""
+if {[info exists ::env(CORE_SIZE)] && [llength $::env(CORE_SIZE)] == 2} {
+  lassign $::env(CORE_SIZE) frozen_width frozen_height
+  set frozen_core [expr {[$core dx] == round($frozen_width * $dbu) && [$core dy] == round($frozen_height * $dbu)}]
+  set frozen_note ", frozen $frozen_width x $frozen_height um"
+}
+judge outline [expr {abs($aspect - $::env(CORE_ASPECT)) <= 0.1 && $frozen_core}] [format \
+  "core %.3f x %.3f um, %.2f to 1%s" [um [$core dx]] [um [$core dy]] $aspect $frozen_note]
 
 # Pins: south and north only, on the pin layers, in the neighbours' order
 set south_order {tu_valid tu_ready tu_tile_start tu_last tu_comp* tu_a* tu_h* tu_v* tu_d*}

@@ -26,15 +26,26 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: check_pin_order.py PIN_FILE")
     pins = []
-    with open(sys.argv[1]) as table:
-        for line in table:
-            if line.startswith("#") or not line.strip():
-                continue
-            name, edge, order, layer, x, y = line.split()
-            pins.append((name, edge, int(order), layer, float(x)))
+    try:
+        with open(sys.argv[1]) as table:
+            for number, line in enumerate(table, 1):
+                if line.startswith("#") or not line.strip():
+                    continue
+                try:
+                    name, edge, order, layer, x, y = line.split()
+                    pins.append((name, edge, int(order), layer, float(x)))
+                except ValueError:
+                    print(f"PIN ORDER FAIL: line {number} is no pin: {line.strip()}")
+                    sys.exit(1)
+    except OSError as error:
+        print(f"PIN ORDER FAIL: cannot read the pin file: {error}")
+        sys.exit(1)
     problems = []
     if not pins:
         problems.append("no pins")
+    for name, edge, *_ in pins:
+        if edge not in ORDERS:
+            problems.append(f"{name} is on the {edge} edge")
     counts = {}
     for edge, order in ORDERS.items():
         placed = sorted((pin for pin in pins if pin[1] == edge), key=lambda pin: pin[4])
@@ -52,9 +63,10 @@ def main():
             if layer not in LAYERS:
                 problems.append(f"{name} is on {layer}")
             previous = max(previous, found)
-    for name, edge, *_ in pins:
-        if edge not in ORDERS:
-            problems.append(f"{name} is on the {edge} edge")
+    for edge, order in ORDERS.items():
+        for pattern in order:
+            if not any(pin[1] == edge and fnmatch.fnmatchcase(pin[0].split("[")[0], pattern) for pin in pins):
+                problems.append(f"no pin {pattern} on the {edge} edge")
     for problem in problems[:20]:
         print(f"pin order: {problem}")
     if problems:

@@ -11,8 +11,12 @@ LIMIT_PCT = 28.0
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: check_slvt.py NETLIST")
-    with open(sys.argv[1]) as netlist:
-        cells = re.findall(r"^\s*\w+_ASAP7_75t_(L|R|SL)\s", netlist.read(), re.MULTILINE)
+    try:
+        with open(sys.argv[1]) as netlist:
+            cells = re.findall(r"^\s*\w+_ASAP7_75t_(L|R|SL)\s", netlist.read(), re.MULTILINE)
+    except OSError as error:
+        print(f"SLVT FAIL: cannot read the netlist: {error}")
+        sys.exit(1)
     if not cells:
         print(f"SLVT FAIL: {sys.argv[1]} holds no ASAP7 cell")
         sys.exit(1)

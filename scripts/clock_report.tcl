@@ -11,6 +11,8 @@ set spef $build/$start/$design.spef
 if {[file exists $spef]} {
   read_spef $spef
   set parasitics extracted
+} elseif {$start ne "cts"} {
+  error "no parasitics at $spef"
 } else {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   estimate_parasitics -placement
@@ -23,6 +25,9 @@ set tree_pins {}
 set sinks {}
 foreach port {clk hclk} {
   set nets [list [[$block findBTerm $port] getNet]]
+  if {[lindex $nets 0] eq "NULL"} {
+    error "$port has no net"
+  }
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -34,7 +39,7 @@ foreach port {clk hclk} {
       if {[$iterm isOutputSignal]} continue
       if {[$master isBlock]} {
         dict lappend sinks $port [list macro [$inst getName]/$pin_name]
-      } elseif {[regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -42,8 +47,13 @@ foreach port {clk hclk} {
         }
       } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
         dict lappend sinks $port [list register [$inst getName]/$pin_name]
+      } else {
+        error "$port reaches [$inst getName]/$pin_name of [$master getName], which the report does not follow"
       }
     }
+  }
+  if {![dict exists $sinks $port]} {
+    error "$port reaches no register or macro"
   }
 }
 

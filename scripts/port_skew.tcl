@@ -64,6 +64,14 @@ foreach port [all_outputs] {
 # Judgement
 set report [open $build/$start/port_skew_$::env(CORNER).txt w]
 set failed 0
+foreach clock [all_clocks] {
+  if {[llength [get_property $clock sources]] && ![dict exists $arrivals [get_name $clock]]} {
+    set line "PORT SKEW FAIL: [get_name $clock] at $::env(CORNER), no registers on the clock"
+    puts $line
+    puts $report $line
+    incr failed
+  }
+}
 foreach clock [dict keys $arrivals] {
   set values [dict get $arrivals $clock]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]

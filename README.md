@@ -57,9 +57,15 @@ database and the floorplan check. Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `power`, `scan`, `place` | flow stages of the base revision, each saving its database under `build/base/` |
+| `make stitch`, `cts`, `route`, `eco`, `final` | scan chains, clock trees, routing, the ECO round and the final layout with its GDS and picture |
+| `make views` | hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode and the pin-order file |
+| `make signoff` | rebuilds the base revision to GDS and views, runs the whole `signoff run` and then the project's own checks (`make backend-checks`) |
 | `make final-rtl` | applies the final revision's patch in `eco/` to a copy of the RTL and bench |
 | `make -f tests/xcheck/xcheck.mk xcheck` | four-state Icarus run: no control output unknown after reset |
 | `python3 model/gen_cases.py` | regenerates the directed vectors in `tests/cases/` from the reference model |
+
+The block is flat, so there is no flat timing across a hierarchy to check: the
+sign-off's own timing is the block's whole timing.
 
 `build/` may be a link to a cache folder. Every stage reruns when the content
 of one of its inputs changes.
