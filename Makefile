@@ -13,6 +13,8 @@ export BUILD_DIR := $(B)
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff
+# For example --record, which renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 RUN := taskset -c $(FLOW_CPUS)
 OPENROAD := $(RUN) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
@@ -102,7 +104,7 @@ early:
 # Whole sign-off of the routed layout, then the project's own checks on it. Both run whatever the
 # other gives, and the target fails if either does.
 signoff: final views clock-reports
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	  $(MAKE) --no-print-directory -k backend-checks || status=1; exit $$status
 
 # Continuous integration: every step runs, and the flow's checks only once the placed database exists

@@ -59,6 +59,17 @@ scheme = "qualified"
 from = ["status_word*"]
 reason = "the status word is held from its request toggle until acknowledged, and hclk captures it behind a clock gate enabled from the synchronized toggle"
 
+# Bus bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[15]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "bits 15:12 and 31:24 are reserved in every register and read 0 (interface, AHB-Lite registers); these are the ones that are also 0 in the ID value"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above 11, and the slave takes NONSEQ and SEQ transfers alike, so only HTRANS bit 1 is read (interface, AHB-Lite registers)"
+
 # Coverage
 [[coverage.exclude]]
 module = "cerise_config_receive"
