@@ -1,10 +1,4 @@
-# Asynchronous inputs and clock-domain crossings of both modes
-
-# Resets
-# rst_n and hresetn arrive with no clock, so their wires get a bound of one clk period in place of a budget.
-set_max_delay 1122 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# Their release is retimed by the reset synchronizers, so the pins carry no hold requirement.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# Clock-domain crossings of both modes
 
 # Register crossing, toggles
 # Each toggle enters a two-flop synchronizer in the other domain. Its wire is bounded to one clk period,

@@ -58,4 +58,10 @@ set_input_delay {*}$hclk_arrival -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$hclk_arrival -max 800 [get_ports {scan_out[16]}]
 set_output_delay {*}$hclk_arrival -min 0 [get_ports {scan_out[16]}]
 
+# Resets
+# rst_n and hresetn arrive with no clock, so their wires get a bound of one clk period in place of a budget.
+set_max_delay 1122 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# Their release is retimed by the reset synchronizers, so the pins carry no hold requirement.
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
 source [file join [file dirname [info script]] cerise_rdoq_asynchronous.sdc]

@@ -14,6 +14,9 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 # The reset pins drive the resets directly in this mode, bypassing the synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds both resets high through the shift, which would otherwise reach the outputs
+# through the synchronizers' bypass.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk hclk}]

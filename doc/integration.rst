@@ -45,4 +45,6 @@ In `shift` mode `scan_mode` is high (the reset synchronizers are bypassed, so
 the resets come straight from their pins) and `scan_en` opens every clock gate.
 There are 17 chains: `scan_in[15:0]` to `scan_out[15:0]` on `clk`, four in
 each lane column, and `scan_in[16]` to `scan_out[16]` on `hclk`. Both clocks
-run at 100 MHz in shift.
+run at 100 MHz in shift. The tester must hold `rst_n` and `hresetn` high while it shifts,
+because with the synchronizers bypassed a reset reaches the coder's valid and
+ready outputs through logic. The shift-mode constraints assume this.

@@ -32,12 +32,6 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at once and released by the two-stage synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers in shift, so the tester drives the resets directly and holds them still"
-
 # Register crossing
 [[crossing]]
 scheme = "synchroniser"
