@@ -26,7 +26,7 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 BACKEND_TCL = flow/corners.tcl flow/setup.tcl flow/platform.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: stitch cts route eco final views backend clock-reports scan-shift check-slvt check-final-floorplan \
+.PHONY: stitch cts groute route eco final views backend clock-reports scan-shift check-slvt check-final-floorplan \
   check-port-skew check-pin-order backend-checks
 
 # Scan chains, port buffers and the scan enable tree
@@ -46,11 +46,17 @@ $(B)/cts/inputs.sha256: $(B)/stitch/$(DESIGN).odb flow/cts.tcl flow/report.tcl $
 $(B)/cts/$(DESIGN).odb: $(B)/cts/inputs.sha256
 	$(call run,$(OPENROAD) flow/cts.tcl)
 
-# Routing and fill
+# Global routing and repair, saved apart so that detailed routing can start again on its own
+groute: $(B)/groute/$(DESIGN).odb
+$(B)/groute/inputs.sha256: $(B)/cts/$(DESIGN).odb flow/groute.tcl flow/report.tcl $(BACKEND_TCL) FORCE
+	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(B)/groute/$(DESIGN).odb: $(B)/groute/inputs.sha256
+	$(call run,$(OPENROAD) flow/groute.tcl)
+
+# Detailed routing
 route: $(B)/route/$(DESIGN).odb
-$(B)/route/inputs.sha256: $(B)/cts/$(DESIGN).odb flow/route.tcl flow/report.tcl $(BACKEND_TCL) FORCE
-	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) \
-	  $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(B)/route/inputs.sha256: $(B)/groute/$(DESIGN).odb flow/route.tcl flow/report.tcl $(BACKEND_TCL) FORCE
+	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS))
 $(B)/route/$(DESIGN).odb: $(B)/route/inputs.sha256
 	$(call run,$(OPENROAD) flow/route.tcl)
 
@@ -73,9 +79,8 @@ $(B)/final/$(DESIGN).gds: $(B)/final/$(DESIGN).def flow/gds.py
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --cells $(GDS_CELLS) \
 	  --black-box '$(MACRO_MASTER)' > $(@D)/gds.log 2>&1 || { tail -n 40 $(@D)/gds.log; exit 1; }
 	@tail -n 1 $(@D)/gds.log
-runs/$(DESIGN)_$(REVISION)_routed.png: $(B)/final/$(DESIGN).odb flow/picture_routed.tcl
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(OPENROAD) flow/picture_routed.tcl \
-	  > $(B)/final/picture.log 2>&1 || { tail -n 20 $(B)/final/picture.log; exit 1; }
+runs/$(DESIGN)_$(REVISION)_routed.png: $(B)/final/$(DESIGN).gds flow/picture_routed.py
+	$(RUN) $(PYTHON_EXE) flow/picture_routed.py --gds $< --png $@
 
 # Hand-off views: Liberty a corner and SDC a mode, each in a session of its own
 VIEWS = $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib $(B)/views/$(DESIGN)_$(corner).spef) \

@@ -72,7 +72,7 @@ source [file join [file dirname [info script]] report.tcl]
 set summary [open $report_dir/corners.txt w]
 foreach corner $corners {
   foreach {check delay} {setup max hold min} {
-    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
     set line [format "Timing: %s %s WNS %.1f ps" $corner $check [get_property $path slack]]
     puts $line
     puts $summary $line
