@@ -2,7 +2,9 @@ Cerise-RDOQ runs
 ================
 
 One row a run of the flow. Timing is at the slow corner with ideal clocks before the clock tree, with
-scan flops, clock gates, 5% derates and the uncertainties of the specification in. Areas are standard
+scan flops, clock gates, 5% derates and the uncertainties of the specification in. After the tree it
+uses estimated parasitics, and extracted ones on the routed layout. The RTL column gives the commit of
+the flow for the runs after the RTL froze at c6cfd65. Areas are standard
 cells without taps. Each run that decided something has its own record beside this table.
 
 .. table:: Runs
@@ -16,9 +18,13 @@ cells without taps. Each run that decided something has its own record beside th
    `frozen_outline`_  6984c0f           placement −26.9        −1,095       +465.4        −7.2          0            60,377 8,966
    `first_route`_     8e76044 and edits tree      +0.1         0            +424.2        +10.0                      60,307 8,960
    `first_route`_     8e76044 and edits groute    −16.6        −25          +424.2        +10.0         0            60,307 8,960
+   `first_signoff`_   263e24b           tree      0.0          0            +406.8        +10.0                      65,473 9,901
+   `first_signoff`_   263e24b           groute    −5.5         −11          +403.0        +10.0         0            65,868 9,936
+   `first_signoff`_   263e24b           routed    +20.3        0            +397.1        +4.0          0        0   65,868 9,936
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _frozen_outline: frozen_outline.rst
 .. _first_route: first_route.rst
+.. _first_signoff: first_signoff.rst

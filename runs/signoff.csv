@@ -1,0 +1,33 @@
+name,figure,value
+cerise_rdoq-base,bench_cycles,17011
+cerise_rdoq-base,bench_latency84_drain_cycles,15
+cerise_rdoq-base,bench_latency84_full_to_read_cycles,4
+cerise_rdoq-base,bench_latency84_latency_cycles,49
+cerise_rdoq-base,bench_reset_clk_cl_ready_cycles,6
+cerise_rdoq-base,bench_reset_clk_first_unit_cycles,6
+cerise_rdoq-base,bench_reset_hclk_extended_cycles,2
+cerise_rdoq-base,bench_saturation_compare_spread,93186
+cerise_rdoq-base,bench_slow_coder_hold_cycles,5859
+cerise_rdoq-base,bench_tables_wait_offset_A,6
+cerise_rdoq-base,bench_tables_wait_offset_D,7
+cerise_rdoq-base,bench_tables_wait_offset_H,6
+cerise_rdoq-base,bench_tables_wait_offset_V,6
+cerise_rdoq-base,bench_units_per_kcycle,1000
+cerise_rdoq-base,bench_workload_drain_cycles,15
+cerise_rdoq-base,bench_workload_end_ns,17582
+cerise_rdoq-base,bench_workload_full_to_read_cycles,4
+cerise_rdoq-base,bench_workload_latency_cycles,43
+cerise_rdoq-base,bench_workload_start_ns,350
+cerise_rdoq-base,cell_area_um2,9936.04
+cerise_rdoq-base,core_area_um2,24644.6
+cerise_rdoq-base,die_area_um2,26126.4
+cerise_rdoq-base,excepted_endpoints,378
+cerise_rdoq-base,exceptions,15
+cerise_rdoq-base,hold_slack_ns,0.004025
+cerise_rdoq-base,max_delays_ns,1.122
+cerise_rdoq-base,period_ns,1.122
+cerise_rdoq-base,power_mw,61.4424
+cerise_rdoq-base,setup_slack_ns,0.020323
+cerise_rdoq-base,synth_cells,60452
+cerise_rdoq-base,timed_endpoints,41868
+cerise_rdoq-base,wire_length_um,283233
