@@ -10,7 +10,9 @@ include flow/config.mk
 BUILD_ROOT ?= build
 B := $(BUILD_ROOT)/$(REVISION)
 export BUILD_DIR := $(B)
-export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The base is design.json; a later revision has its own description, on a patched copy of the RTL
+DESIGN_JSON := $(if $(filter base,$(REVISION)),design.json,designs/$(REVISION).json)
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff
 # For example --record, which renews runs/signoff.csv
@@ -34,7 +36,7 @@ define run
 endef
 
 .PHONY: all synth floorplan power scan place check-floorplan early function power-sources \
-  check-power-sources picture signoff ci clean FORCE
+  check-power-sources picture signoff signoff-revision compare-def ci clean FORCE
 all: place
 
 # Synthesis
@@ -44,6 +46,7 @@ $(B)/synth/inputs.sha256: $(RTL_FILES) flow/synth.tcl flow/platform.tcl FORCE
 $(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha256
 	$(call run,$(YOSYS) -c flow/synth.tcl)
 
+ifeq ($(REVISION),base)
 # Floorplan: outline, rows, tracks, macros, pins and taps
 floorplan: $(B)/floorplan/$(DESIGN).odb
 $(B)/floorplan/inputs.sha256: $(B)/synth/$(DESIGN).v flow/floorplan.tcl flow/pins.tcl flow/setup.tcl \
@@ -60,6 +63,22 @@ $(B)/power/inputs.sha256: $(B)/floorplan/$(DESIGN).odb flow/power.tcl flow/setup
 $(B)/power/$(DESIGN).odb: $(B)/power/inputs.sha256
 	$(call run,$(OPENROAD) flow/power.tcl)
 $(B)/power/power_sources.toml: $(B)/power/$(DESIGN).odb
+
+else
+# A later revision starts from the base's frozen floorplan database: outline, pins, macros, taps and grid
+FROZEN_DB := $(BUILD_ROOT)/base/power/$(DESIGN).odb
+export FROZEN_DB
+floorplan power: $(B)/power/$(DESIGN).odb
+$(FROZEN_DB): FORCE
+	@$(MAKE) --no-print-directory power REVISION=base
+$(B)/power/inputs.sha256: $(B)/synth/$(DESIGN).v $(FROZEN_DB) flow/frozen.tcl flow/setup.tcl flow/platform.tcl FORCE
+	$(call stamp,$(SYNTH_VT))
+$(B)/power/$(DESIGN).odb: $(B)/power/inputs.sha256
+	$(call run,$(OPENROAD) flow/frozen.tcl)
+$(B)/power/power_sources.toml: $(FROZEN_DB)
+	@mkdir -p $(@D)
+	cp $(BUILD_ROOT)/base/power/power_sources.toml $@
+endif
 
 # Scan flops in place of the plain ones
 scan: $(B)/scan/$(DESIGN).odb
@@ -95,21 +114,37 @@ picture:
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(OPENROAD) -log $(B)/place/picture.log flow/picture.tcl > /dev/null
 
 # Sign-off runs
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+REVISION_FILES := $(if $(filter base,$(REVISION)),,final-rtl)
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION)
 
-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/$(DESIGN).odb --out $(SIGNOFF_OUT)/early
+function: $(REVISION_FILES)
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(REVISION)/function
 
-# Whole sign-off of the routed layout, then the project's own checks on it. Both run whatever the
-# other gives, and the target fails if either does.
-signoff: final views clock-reports
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
+early: $(REVISION_FILES)
+	$(SIGNOFF_RUN) --early $(B)/place/$(DESIGN).odb --out $(SIGNOFF_OUT)/$(REVISION)/early
+
+# Whole sign-off of both revisions, each routed layout with the project's own checks on it, then the
+# comparison of their DEFs. Every part runs whatever another gives, and the target fails if any does.
+REVISIONS = base final
+signoff:
+	@status=0; for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-revision REVISION=$$revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory compare-def || status=1; exit $$status
+
+signoff-revision: $(REVISION_FILES) final views clock-reports
+	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(REVISION)/full || status=1; \
 	  $(MAKE) --no-print-directory -k backend-checks || status=1; exit $$status
+
+# Pins, macros and the grid of the final revision against the base
+compare-def:
+	python3 scripts/compare_def.py $(BUILD_ROOT)/base/final/$(DESIGN).def $(BUILD_ROOT)/final/final/$(DESIGN).def
 
 # Continuous integration: every step runs, and the flow's checks only once the placed database exists
 ci:
 	@failed=0; \
+	if $(MAKE) --no-print-directory function REVISION=final; then echo "CI PASS function final"; \
+	else echo "CI FAIL function final"; failed=1; fi; \
 	for step in function xcheck place check-floorplan check-power-sources early; do \
 	  if [ "$$step" != function ] && [ "$$step" != place ] && [ "$$placed" = no ]; then \
 	    echo "CI FAIL $$step (not run: no placed database)"; failed=1; continue; fi; \

@@ -230,3 +230,87 @@ Not checked
   run on a final layout.
 - With a wrong chain list the scan shift check now stops before the simulation, so that case
   was not simulated.
+
+DEF comparison on the routed base
+---------------------------------
+
+scripts/compare_def.py holds the final revision to the base's frozen floorplan. It reads two
+routed DEFs and compares the units and die area, every pin of PINS (net, direction, use, and
+each port's shapes and placement), every component of a macro master (``fakeram_256x64`` unless
+``--macro-master`` names others) with its master, status, location, orientation and halo, and
+every wire segment of the special nets of USE POWER or GROUND, together with the definitions of
+the vias that those wires use. Standard cells, signal nets and signal special nets are not
+compared. The final revision has not been laid out yet, so we ran it on the routed base DEF of
+the first_signoff run (build/base/final/cerise_rdoq.def, 302 pins, 8 macros, 60,502 grid
+segments on VDD and VSS) against itself and against broken copies of it. The copies, and the
+script that made them, are in build/defcmp/. Runs were pinned to core 14 and took 7 to 15 s
+each, with at most 240 MB of memory.
+
+.. table:: DEF comparison verdicts (exit code 0 for a pass, 1 for a failure)
+
+   ====================================================================== ======= ====
+   Second DEF                                                             Verdict Exit
+   ====================================================================== ======= ====
+   the base DEF itself                                                    PASS    0
+   tu_a[3] placed 216 nm further east                                     FAIL    1
+   cl_v_ready with its M5 rectangle 48 nm taller                          FAIL    1
+   hresetn left out                                                       FAIL    1
+   bank 1 of lane V placed 216 nm further south                           FAIL    1
+   one M9 stripe of VDD moved 160 nm west                                 FAIL    1
+   a filler moved, a signal wire changed and a signal special net added   PASS    0
+   an antenna keyword among the shapes of tu_a[3]                         FAIL    1
+   PINS section left out                                                  FAIL    1
+   cut in the middle of a VSS line of SPECIALNETS                         FAIL    1
+   END DESIGN left out                                                    FAIL    1
+   file missing                                                           FAIL    1
+   the base DEF itself, with ``--macro-master fakeram_512x64``            FAIL    1
+   ====================================================================== ======= ====
+
+The good run and the moved pin, macro and stripe::
+
+   pins: 302 in base, 302 in final, 0 differences
+   macros: 8 in base, 8 in final (masters fakeram_256x64), 0 differences
+   grid: nets VDD, VSS in base and VDD, VSS in final, 60502 and 60502 wire segments, 12 vias, 0 differences
+   outline: units 1000 and 1000, die ( 0 0 ) ( 237168 110160 ) and ( 0 0 ) ( 237168 110160 ), 0 differences
+   DEF COMPARE PASS
+
+   pin tu_a[3]: port 1 placed FIXED ( 5648 96 ) N in base, FIXED ( 5864 96 ) N in final
+   DEF COMPARE FAIL: 1 difference
+
+   pin cl_v_ready: port 1 shape LAYER M5 ( -12 -96 ) ( 12 96 ) in base only
+   pin cl_v_ready: port 1 shape LAYER M5 ( -12 -96 ) ( 12 144 ) in final only
+   DEF COMPARE FAIL: 2 differences
+
+   macro u_bank_v.u_ram1.u_macro: location ( 95904 66000 ) in base, ( 95904 65784 ) in final
+   DEF COMPARE FAIL: 1 difference
+
+   grid VDD: 1 of 30281 wire segments in base only, 1 of 30281 in final only
+   grid VDD: base only: ROUTED M9 1600 SHAPE STRIPE ( 232160 2151 ) ( 232160 108009 )
+   grid VDD: final only: ROUTED M9 1600 SHAPE STRIPE ( 232000 2151 ) ( 232000 108009 )
+   DEF COMPARE FAIL: 2 differences
+
+A file that can't be read fails before anything is compared. Each of the first five lines was
+followed by ``DEF COMPARE FAIL: 1 DEF could not be read``::
+
+   def compare: build/defcmp/pin_unparsed.def line 332947: pin keyword 'ANTENNAPINGATEAREA' is not understood (near '+ PORT + ANTENNAPINGATEAREA 100 + LAYER')
+   def compare: build/defcmp/no_pins.def: no PINS section
+   def compare: build/defcmp/truncated_grid.def: the file ends inside SPECIALNETS, with no END SPECIALNETS
+   def compare: build/defcmp/no_end.def: no END DESIGN, so the file is cut short
+   def compare: cannot read build/defcmp/none.def: [Errno 2] No such file or directory: 'build/defcmp/none.def'
+
+   def compare: build/base/final/cerise_rdoq.def: no component of master fakeram_512x64
+   def compare: build/base/final/cerise_rdoq.def: no component of master fakeram_512x64
+   DEF COMPARE FAIL: 2 DEFs could not be read
+
+Syntax that the routed base doesn't use (components over several lines, soft halos, points with
+``*`` and an extension, via arrays with DO and STEP, RECT and POLYGON shapes in special nets, a
+pin without a PORT line) was tried on a small DEF written by hand. Each of its changed copies
+failed on the changed item, and an unknown component keyword stopped the reading.
+
+Grid segments are compared exactly, one segment against one segment. A grid written with the
+same metal split into other segments would therefore fail, although it is the same grid. A
+special net without a USE is compared with the grid, because it can't be told apart from it. The
+sections that the script does not compare (NETS, NONDEFAULTRULES and the like) are passed over to
+their END line without being parsed. A via that the grid takes from the LEF would be compared by
+name only, but in this DEF all 12 grid vias are defined in VIAS. The comparison of the two revisions
+themselves has not been run, because there is no routed final DEF yet.

@@ -1,5 +1,5 @@
 # Base revision: the frozen floorplan's own build
-include = "signoff/power_sources.toml"
+design = "design.json"
 
 [files]
 synth = "build/base/synth/cerise_rdoq.v"

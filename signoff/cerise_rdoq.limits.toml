@@ -106,3 +106,17 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_units_per_kcycle"
 min = 1000
+
+# Latency from the input port to the bank write, at most 56 cycles, gap-free and at 84% load
+[[goal]]
+figure = "bench_workload_latency_cycles"
+max = 56
+
+[[goal]]
+figure = "bench_latency84_latency_cycles"
+max = 56
+
+# Outline frozen at RTL freeze: die 237.168 x 110.160 um, shared by both revisions
+[[goal]]
+figure = "die_area_um2"
+max = 26126.5

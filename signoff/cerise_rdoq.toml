@@ -1,6 +1,5 @@
-include = ["signoff/cerise_rdoq.limits.toml", "signoff/$revision.toml"]
+include = ["signoff/cerise_rdoq.limits.toml", "signoff/power_sources.toml", "signoff/$revision.toml"]
 name = "cerise_rdoq-$revision"
-design = "design.json"
 
 [vars]
 revision = "base"
