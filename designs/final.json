@@ -38,7 +38,7 @@
       "build/final/tb/cerise_tb.sv"
     ],
     "inc": ["build/final/tb"],
-    "data": ["tests/cases", "rtl/cerise_rdoq.sv"],
+    "data": ["tests/cases", "eco/cases", "rtl/cerise_rdoq.sv"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

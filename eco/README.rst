@@ -32,6 +32,8 @@ synthesis:
 To change the patch, edit the files under build/final/rtl/ and write the
 difference against rtl/ again with ``diff -ruN``, keeping ``a/rtl/`` and
 ``b/rtl/`` as the path prefixes and /dev/null as the old name of a new file.
+The bench patch, ``eco/final_tb.patch``, is written the same way from
+build/final/tb/ against tb/, with ``a/tb/`` and ``b/tb/``.
 
 What the patch changes
 ----------------------
@@ -82,8 +84,122 @@ later.
    first unit accepted to its table read         7    8
    ============================================= ==== =====
 
-All stay within the limit of 56. The figures come from simulations of the
-patched top against the reference model (``model/cerise_model.py CASE
---weight``) on random tiles with WEIGHT_EN set and clear, on weight 15 and 4
-with the largest coefficients and a step width of 1, and on a WEIGHT_EN change
-committed in mid-frame, which applies at the next frame start.
+All stay within the limit of 56. The first three rows are the figures
+``bench_workload_latency_cycles``, ``bench_latency84_latency_cycles`` and
+``bench_workload_drain_cycles`` of the bench runs ``test=workload`` and
+``test=latency84``, measured with ``signoff run signoff/cerise_rdoq.toml
+--only design,bench`` for each revision (``revision = final`` for the final
+one). These runs do not measure the last row. The ``test=tables`` run of the
+final bench agrees with the rule for a set above: a set whose last beat is
+taken 7 cycles after a tile's first unit is the first that waits for the next
+tile, in every lane (``bench_tables_wait_offset_X``).
+
+Simulations
+-----------
+
+The final revision's bench is the base bench with ``eco/final_tb.patch``
+applied, which ``make final-rtl`` does after the RTL patch. It keeps the
+twelve runs and every check of the base, and two of them also set
+`CONTROL.WEIGHT_EN`. The bench compares every level of every lane with its own
+reference model, which weighs a tile's distortions when the word applied at
+its frame start has the bit set. The directed cases are also compared with the
+levels written by the reference model.
+
+.. table:: Runs that set WEIGHT_EN
+
+   =========== ====================================================================
+   Run         Traffic
+   =========== ====================================================================
+   `config`    The commit in mid-frame sets WEIGHT_EN, the back-to-back writes
+               clear it together with RDOQ_EN, and the queued commits set it again,
+               so random tiles run on both sides of each frame start.
+   `vectors`   The cases of tests/cases, then those of eco/cases below.
+   =========== ====================================================================
+
+.. table:: Cases of eco/cases
+
+   ============== ==================================================================
+   Case           Contents
+   ============== ==================================================================
+   w_random       Random Y, U and V tiles (and `tu_comp` 3) at every weight from 4
+                  to 15.
+   w_saturation   The largest coefficients at a step width of 1 in Y, U and V, one
+                  tile at weight 15 (A magnitudes below 128) and one at weight 4
+                  (the largest A magnitudes) in each component.
+   w_clip         Distortions near 65535 * 8 / w, which the weighting clips at some
+                  weights only, and clipped ones that it scales below 65535.
+   w_switch       WEIGHT_EN set by a commit in the first frame and cleared by one in
+                  the second. Each applies at the next frame start, so a Y tile
+                  after a Y tile and the U and V tiles after a commit keep the
+                  setting of their frame, and every tile's levels depend on it.
+   w_rdoq_off     WEIGHT_EN with RDOQ_EN clear, which writes the signed quotient L.
+   w_framing      Framing errors, where the activity restarts at each tile's first
+                  unit.
+   ============== ==================================================================
+
+``eco/make_cases.py`` writes the cases with the levels of
+``model/cerise_model.py`` and checks each with ``--weight``. The w_switch case
+also holds ``changes.hex``, the commits that the bench makes after a given
+number of units, and its levels give each frame the word applied at its start,
+which the model's command line cannot check. To regenerate the cases:
+
+.. code-block:: sh
+
+   python3 eco/make_cases.py
+
+The bench patch also changes how the bench's reference model weighs a
+distortion. The base bench passed an array element with a variable index to
+an ``inout`` argument, which Verilator passes in as 0, so every weighted
+distortion came out as 0. The base bench never sets WEIGHT_EN, so this did
+not show before. The patch weighs in place.
+
+.. table:: Final bench, ``signoff run`` with ``revision = final``, ``--only design,bench``
+
+   ======================================== ========
+   Figure                                   Value
+   ======================================== ========
+   runs passed                              12 of 12
+   simulation time of all runs              11.5 s
+   beats checked in ``test=vectors``        19,424
+   beats checked in ``test=config``         12,816
+   beats read with WEIGHT_EN set, vectors   6,832
+   beats read with WEIGHT_EN set, config    9,232
+   ======================================== ========
+
+The last two rows are the figures ``bench_vectors_weighted_beats`` and
+``bench_config_weighted_beats``, which the final revision's goals hold at
+their floors (signoff/final.toml), together with the one cycle of latency that
+the weighting stage adds.
+
+.. table:: Final revision, ``signoff run`` with ``revision = final``, ``--only design,bench,mutants,coverage``
+
+   ======================================== ==========================
+   Figure                                   Value
+   ======================================== ==========================
+   lines covered                            758 of 758
+   branches covered                         317 of 317
+   mutants caught, all modules              29 of 30
+   mutants caught, control logic            19 of 20
+   ======================================== ==========================
+
+The coverage exclusion is the base's own, the recovery branch of the capture
+machine in `cerise_config_receive`. The two surviving mutants are the two that
+signoff/pending lists for the base: `status_launch` held high, which resends
+an unchanged status word in every free slot, and `rd_d_last` without its reset,
+which differs only while `rd_d_valid` is low. Neither changes anything that the
+interface fixes. A second draw (``--seed 2``) caught 30 of 30 and 19 of 20.
+Its survivor holds the quantizer's select of the relay's step at the first
+unit high, and we found no input that tells it apart, because the relay copy
+of the step changes only with a tile's first unit.
+
+We saw the new checks fail on four bad inputs, each in a copy. With one level
+of w_saturation's ``levels.hex`` raised by one, ``test=vectors`` reports two
+misses (the bench reference and the read beat against the file). With the
+RTL's weight held at 8, ``test=vectors`` reports 126 misses and ``test=config``
+110. With WEIGHT_EN taken from a received word at every tile start instead of
+the frame start, ``test=vectors`` reports 34 misses, all in w_switch, and
+``test=config`` 5. With that fault on the first unit of a tile alone,
+``test=vectors`` reports 22 misses in w_switch and ``test=config`` passes.
+The generator gives the first unit of each w_switch tile, in 22 of the 27
+lanes H, V and D, a coefficient whose level depends on that unit's own weight,
+so that this fault shows.

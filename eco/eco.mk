@@ -1,7 +1,7 @@
 # Final revision: a copy of the base RTL and bench with the patches of eco/ applied
 
 FINAL_ROOT := build/final
-FINAL_PATCHES := eco/final_rtl.patch
+FINAL_PATCHES := eco/final_rtl.patch eco/final_tb.patch
 FINAL_INPUTS := $(sort $(wildcard rtl/*.sv)) $(sort $(shell find tb -type f)) $(FINAL_PATCHES) eco/eco.mk
 
 .PHONY: final-rtl

@@ -20,3 +20,22 @@ max = 67706
 [[goal]]
 figure = "cell_area_um2"
 max = 11128
+
+# Weighting runs of the bench: every beat of the six weighting cases is read with WEIGHT_EN set
+[[goal]]
+figure = "bench_vectors_weighted_beats"
+min = 6832
+
+# The configuration run's weighted traffic, between its commits that set and clear WEIGHT_EN
+[[goal]]
+figure = "bench_config_weighted_beats"
+min = 4000
+
+# The weighting stage adds one cycle to the base's 43 gap-free and 49 at 84% load
+[[goal]]
+figure = "bench_workload_latency_cycles"
+max = 44
+
+[[goal]]
+figure = "bench_latency84_latency_cycles"
+max = 50

@@ -66,8 +66,10 @@ database and the floorplan check. Other targets:
 | `make synth`, `floorplan`, `power`, `scan`, `place` | flow stages of the base revision, each saving its database under `build/base/` |
 | `make stitch`, `cts`, `groute`, `route`, `eco`, `final` | scan chains, clock trees, global and detailed routing, the ECO round and the final layout with its GDS and picture |
 | `make views` | hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode and the pin-order file |
-| `make signoff` | rebuilds the base revision to GDS and views, runs the whole `signoff run` and then the project's own checks (`make backend-checks`) |
-| `make final-rtl` | applies the final revision's patch in `eco/` to a copy of the RTL and bench |
+| `make ... REVISION=final` | the same stages for the final revision under `build/final/`, from the patched copy of the RTL; its `power` stage is the base's frozen floorplan database (outline, pins, macros, taps and grid) with the final netlist read into it (`flow/frozen.tcl`) |
+| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base`, then `final`) with the project's own checks (`make backend-checks`), then `make compare-def` |
+| `make compare-def` | compares the two routed DEFs: outline, every pin, every macro and the grid's special wires |
+| `make final-rtl` | applies the final revision's patches in `eco/` to a copy of the RTL and bench |
 | `make -f tests/xcheck/xcheck.mk xcheck` | four-state Icarus run: no control output unknown after reset |
 | `python3 model/gen_cases.py` | regenerates the directed vectors in `tests/cases/` from the reference model |
 
