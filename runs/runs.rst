@@ -21,6 +21,12 @@ cells without taps. Each run that decided something has its own record beside th
    `first_signoff`_   263e24b           tree      0.0          0            +406.8        +10.0                      65,473 9,901
    `first_signoff`_   263e24b           groute    −5.5         −11          +403.0        +10.0         0            65,868 9,936
    `first_signoff`_   263e24b           routed    +20.3        0            +397.1        +4.0          0        0   65,868 9,936
+   `base_rebuild`_    bf9d23f           groute    −5.5         −11          +403.0        +10.0         0            65,868 9,936
+   `base_rebuild`_    bf9d23f           routed    +20.4        0            +395.3        +6.2          0        0   65,868 9,936
+   `final_layout`_    final, bf9d23f    synthesis                                                                    64,218
+   `final_layout`_    final, bf9d23f    placement −26.2        −1,366       +440.1        −6.9          0            64,574 9,510
+   `final_layout`_    final, bf9d23f    tree      0.0          0            +411.7        +10.0                      69,940 10,487
+   `final_layout`_    final, bf9d23f    groute    −2.7         −13          +394.6        +9.6          0            70,499 10,534
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
@@ -28,3 +34,5 @@ cells without taps. Each run that decided something has its own record beside th
 .. _frozen_outline: frozen_outline.rst
 .. _first_route: first_route.rst
 .. _first_signoff: first_signoff.rst
+.. _base_rebuild: base_rebuild.rst
+.. _final_layout: final_layout.rst

@@ -23,11 +23,11 @@ cerise_rdoq-base,core_area_um2,24644.6
 cerise_rdoq-base,die_area_um2,26126.4
 cerise_rdoq-base,excepted_endpoints,378
 cerise_rdoq-base,exceptions,15
-cerise_rdoq-base,hold_slack_ns,0.004025
+cerise_rdoq-base,hold_slack_ns,0.006171
 cerise_rdoq-base,max_delays_ns,1.122
 cerise_rdoq-base,period_ns,1.122
-cerise_rdoq-base,power_mw,61.4424
-cerise_rdoq-base,setup_slack_ns,0.020323
+cerise_rdoq-base,power_mw,61.4448
+cerise_rdoq-base,setup_slack_ns,0.020352
 cerise_rdoq-base,synth_cells,60452
 cerise_rdoq-base,timed_endpoints,41868
-cerise_rdoq-base,wire_length_um,283233
+cerise_rdoq-base,wire_length_um,283302

@@ -10,41 +10,45 @@ hardened flat in ASAP7 at 891 MHz with eight 256x64 SRAM macros, in a base
 revision and a final revision that adds activity-adaptive distortion
 weighting.
 
-![Routed base design, M1 to M4 and the macro outlines (run first_signoff, 263e24b)](runs/cerise_rdoq_base_routed.png)
+![Routed base design, M1 to M4 and the macro outlines (run base_rebuild, flow of bf9d23f)](runs/cerise_rdoq_base_routed.png)
 
-The base revision is signed off: the whole `signoff run` on its routed layout
-gave SIGNOFF PASS in both modes at every corner (run first_signoff, layout
-built at 263e24b and judged with the constraints of 686417e). The final
-revision, which adds the activity-adaptive weighting, has been synthesized and
-sized but not yet laid out, so the block as a whole is **not signed off**. The
-open items are in `signoff/pending`.
+The base revision is signed off: rebuilt from the current flow and
+constraints, its whole `signoff run` gave SIGNOFF PASS in both modes at every
+corner (run base_rebuild). The final revision, which adds the
+activity-adaptive weighting, is placed, clocked and globally routed in the
+base's frozen floorplan (run final_layout), and its function checks pass, but
+it has not been signed off yet, so the block as a whole is **not signed off**.
+The open items are in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run that made them and the commit of the flow or RTL that
-built it. The RTL froze at c6cfd65. Runs are described in `runs/`.
+Figures name the run that made them. The RTL froze at c6cfd65, and the final
+revision is the patch of `eco/` on it. base_rebuild was built with the stage
+scripts and constraints of bf9d23f, and final_layout with those of bf9d23f and
+the bench patch of b2ceb4a. Runs are described in `runs/`.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +20.3 ps at SS with extracted parasitics (+267 ps TT, +364 ps FF) | first_signoff, 263e24b |
-| `hclk` period | 2000 ps, setup uncertainty 60 ps | setup slack +397.1 ps at SS | first_signoff, 263e24b |
-| Hold | 8 ps uncertainty | +4.0 ps at FF, +24.3 ps at SS | first_signoff, 263e24b |
-| Scan shift, 100 MHz | met in the `shift` mode | setup slack +930 ps, hold +4.0 ps; all 17 chains flushed on the final netlist | first_signoff, 263e24b |
-| Throughput | 1000 units per kcycle, no gap between tiles | 1000 (15,360 units in 15,360 cycles) | bench `workload`, first_signoff |
-| Latency, port to bank write | at most 56 cycles | base 43 gap-free, 49 at 84% spread load, 15 last unit to full bank; final 44, 50, 16 | bench `workload` and `latency84`, first_signoff; final patch, e4ef84b |
-| Size | about 50,000 instances (base); corrected to about 65,000 | 60,452 cells synthesized; 65,868 cells and 4,443 taps routed, at `RATE_ENTRIES` 16, the smallest accepted | first_signoff, 263e24b |
-| Final revision size | about 8% more logic | +4,017 cells, +6.7% (+494.5 um2, +6.1%) at synthesis | final synthesis, e4ef84b |
-| Outline | about 2.2:1, final at 55%, base about 51% | die 237.168 x 110.160 um = 26,126 um2 (core 232.848 x 105.840 um): final 54.9%, base 51.9% at synthesis | final floorplan, e4ef84b |
-| Base utilization, plan's basis | about 51% at the start | 52.1% placed, 57.7% routed | frozen_outline, 6984c0f; first_signoff, 263e24b |
-| SLVT share | at most 28% of cells | 0.0% (LVT 18,027, RVT 47,841) | first_signoff, 263e24b |
-| Static IR drop | within 2% per rail at 3 mW a macro | 0.68% (4.8 mV), estimate with typical-only macro views | first_signoff, 263e24b |
-| Power | no target | 61.4 mW at the workload, typical corner (estimate) | first_signoff, 263e24b |
-| Clock-pin slew, typical | at most 60 ps | 25.3 ps at the registers, 36.9 ps at the macros | first_signoff, 263e24b |
-| Port-register skew | 5% of the period | 45.4 ps worst (slow corner), window 56.1 ps | first_signoff, 263e24b |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | first_signoff, 263e24b |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | first_signoff, 263e24b |
-| DRC, LVS, routing | clean | 0 router violations; DRC 0 in judged rules (58 of 288 windows); LVS by tracing, no device deck in ASAP7 | first_signoff, 263e24b |
-| Sign-off | SIGNOFF PASS in both revisions | base: SIGNOFF PASS, 28 checks passed; final: not laid out | first_signoff: layout of 263e24b, constraints of 686417e |
+| Target | Specification | Base | Final | Run |
+|---|---|---|---|---|
+| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +20.4 ps at SS with extracted parasitics (+274.5 TT, +368.1 FF) | -2.7 ps at global route, estimated parasitics | base_rebuild; final_layout |
+| `hclk` period | 2000 ps, setup uncertainty 60 ps | +395.3 ps at SS, extracted (flow report) | +394.6 ps at global route | base_rebuild; final_layout |
+| Hold | 8 ps uncertainty | +6.2 ps at FF, +26.1 ps at SS | +9.6 ps at global route (slow and fast loaded) | base_rebuild; final_layout |
+| Scan shift, 100 MHz | met in the `shift` mode | setup slack +927 ps; all 17 chains flushed on the final netlist | not yet judged | base_rebuild |
+| Throughput | 1000 units per kcycle, no gap between tiles | 1000 | 1000 | bench `workload`, base_rebuild; final bench, b2ceb4a |
+| Latency, port to bank write | at most 56 cycles | 43 gap-free, 49 at 84% spread load, 15 last unit to full bank | 44, 50, 16 | bench `workload` and `latency84`, base_rebuild; final bench, b2ceb4a |
+| Weighting | every level against the model with `CONTROL.WEIGHT_EN` set | not in the base | 6,832 beats of the six weighting cases and 9,232 of the configuration run read with the weighting on, all matching | final bench, b2ceb4a |
+| Size | about 50,000 instances (base), 54,000 (final); corrected to about 65,000 and 70,000 | 60,452 cells synthesized; 65,868 cells and 4,443 taps routed, at `RATE_ENTRIES` 16, the smallest accepted | 64,218 cells synthesized (+6.2%), 70,499 and 4,443 taps at global route | base_rebuild; final_layout |
+| Outline | frozen at base hand-off, about 2.2:1 | die 237.168 x 110.160 um = 26,126 um2 (core 232.848 x 105.840 um) | the base's, read from its frozen database | base_rebuild; final_layout |
+| Utilization, plan's basis | final at 55%, base about 51% | 52.1% placed (frozen_outline), 57.7% routed | 55.3% placed | base_rebuild; final_layout |
+| Pins, macros and grid | identical in both revisions | frozen database | taken from it by `flow/frozen.tcl`; DEF comparison not yet run on a routed final | final_layout |
+| SLVT share | at most 28% of cells | 0.0% (LVT 18,027, RVT 47,841) | not yet judged | base_rebuild |
+| Static IR drop | within 2% per rail at 3 mW a macro | 0.68% (4.8 mV), estimate with typical-only macro views | not yet judged | base_rebuild |
+| Power | no target | 61.4 mW at the workload, typical corner (estimate) | not yet judged | base_rebuild |
+| Clock-pin slew, typical | at most 60 ps | 26.2 ps at the registers, 36.9 ps at the macros | not yet judged | base_rebuild |
+| Port-register skew | 5% of the period | 45.6 ps worst (slow corner) | not yet judged | base_rebuild |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | base_rebuild; final function run, b2ceb4a |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100%, 100% | base_rebuild; final function run, b2ceb4a |
+| DRC, LVS, routing | clean | 0 router violations; DRC 0 in judged rules (58 of 288 windows); LVS by tracing, no device deck in ASAP7 | not routed yet | base_rebuild |
+| Sign-off | SIGNOFF PASS in both revisions | SIGNOFF PASS, 28 checks passed | not yet run | base_rebuild |
 
 ## Using the repository
 
