@@ -97,5 +97,38 @@ Global routing had no overflow, with M2 at 41.9% and M3 at 29.6% (base 39.4%
 and 28.4%). Repair on the global routes took clk from -52.8 ps to -2.7 ps
 (17 endpoints) and inserted 279 hold buffers.
 
-Detailed routing of this database waits for the base's to end, because the
-router's peak of about 25 GB leaves no room for two on this machine.
+Detailed routing and the final layout
+-------------------------------------
+
+Detailed routing waited for the base's to end, because the router's peak of
+about 25 GB leaves no room for two on this machine.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16157.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 17:21:22, elapsed time = 01:37:12, memory = 23196.26 (MB), peak = 26886.25 (MB)
+   Final: 0 routing violations
+   Timing: slow setup WNS 9.1 ps
+   Timing: fast hold WNS 6.0 ps
+
+The router went from 16,157 markers after its first pass to 1,673, 944, 26, 3,
+3 and 0 in seven passes, in 1 h 37 min on fourteen threads. The final stage
+filled every row (234,557 fillers) and found no router violation. With
+extracted parasitics the flow's own report gave setup +9.1 ps at SS, +261.1 ps
+at TT and +353.6 ps at FF, and hold +6.0 ps at FF.
+
+The weight paths read again on the routed layout, with the extracted
+parasitics at the slow corner, had gained what the rest of the design gained
+from global to detailed routing.
+
+.. table:: Weight paths on the routed layout, slow corner (slack in ps)
+
+   ==== =========== ==========
+   Lane Into relay  Weighting
+   ==== =========== ==========
+   A    +101.2      +31.0
+   H    +104.5      +35.2
+   V    +128.5      +25.0
+   D    +112.9      +37.1
+   ==== =========== ==========

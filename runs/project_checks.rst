@@ -312,5 +312,22 @@ same metal split into other segments would therefore fail, although it is the sa
 special net without a USE is compared with the grid, because it can't be told apart from it. The
 sections that the script does not compare (NETS, NONDEFAULTRULES and the like) are passed over to
 their END line without being parsed. A via that the grid takes from the LEF would be compared by
-name only, but in this DEF all 12 grid vias are defined in VIAS. The comparison of the two revisions
-themselves has not been run, because there is no routed final DEF yet.
+name only, but in this DEF all 12 grid vias are defined in VIAS.
+
+The first comparison of the two routed revisions (runs base_rebuild and final_layout) failed on
+13 pins, each on the name of the net behind it::
+
+   pin rd_a_last: net rd_a_last in base, rd_a_last6693 in final
+   pins: 302 in base, 302 in final, 13 differences
+   DEF COMPARE FAIL: 13 differences
+
+Port buffering names the net between a pin and its buffer, and the two revisions' repairs buffered
+different outputs. The net is the netlist's, not the floorplan's, so it is no longer compared. The
+same comparison then passed, and the moved pin, the changed pin shape and the moved macro above,
+run again against the rebuilt base's DEF, still failed on exactly their one item::
+
+   pins: 302 in base, 302 in final, 0 differences
+   macros: 8 in base, 8 in final (masters fakeram_256x64), 0 differences
+   grid: nets VDD, VSS in base and VDD, VSS in final, 60502 and 60502 wire segments, 12 vias, 0 differences
+   outline: units 1000 and 1000, die ( 0 0 ) ( 237168 110160 ) and ( 0 0 ) ( 237168 110160 ), 0 differences
+   DEF COMPARE PASS

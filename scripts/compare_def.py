@@ -511,8 +511,9 @@ def compare_pins(base, final, report):
         if name not in base:
             report(f"pin {name}: in final only")
             continue
+        # The net behind a pin is the netlist's, and port buffering renames it, so it is not compared.
         first, second = base[name], final[name]
-        compare_fields(f"pin {name}", first, second, ("net", "special", "direction", "use"), report)
+        compare_fields(f"pin {name}", first, second, ("special", "direction", "use"), report)
         for key in sorted((set(first) | set(second)) - {"net", "special", "direction", "use", "ports"}):
             if first.get(key) != second.get(key):
                 report(f"pin {name}: {key} {first.get(key)} in base, {second.get(key)} in final")
