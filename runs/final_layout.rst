@@ -132,3 +132,68 @@ from global to detailed routing.
    V    +128.5      +25.0
    D    +112.9      +37.1
    ==== =========== ==========
+
+Sign-off
+--------
+
+`make signoff-revision REVISION=final SIGNOFF_FLAGS=--record`, the final half
+of `make signoff`, found the layout and views up to date and ran the whole
+`signoff run signoff/cerise_rdoq.toml -D revision=final` on all fifteen cores,
+in about 13 minutes.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 227 s
+   PASS  frozen       3 of 3 items passed, 232 s
+   PASS  mutants      2 of 2 items passed, 248 s
+   PASS  gatesim      24 of 24 items passed, 649 s
+   PASS  drc          3 of 3 items passed, 694 s
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS cerise_rdoq-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The `[frozen]` check found the pins, the pin order and the outline as in the
+base's frozen database, and the goals of the drop held: 64,210 cells
+synthesized (6.2% over the base), 10,534 um2 of cells routed, 6,832 and 9,232
+beats read with the weighting on, and 44 and 50 cycles of latency. Setup is
++9.1 ps at SS, +261.1 ps at TT and +353.4 ps at FF, hold +6.0 ps at FF and
++16.9 ps at SS, and shift setup +964 ps. The clock-pin slew is 33.5 ps at
+typical, port-register skew 39.5 ps, IR drop 0.80% (5.6 mV) and power
+62.8 mW, the last two estimates with the macros' typical-only views. The DRC
+deck ran on 58 of the 288 windows, with 40,260 markers in the rules that stock
+blocks break too. The two surviving mutants are the base's two.
+
+.. table:: Final against base, sign-off figures
+
+   ============================= ============ ============
+   Figure                        Base         Final
+   ============================= ============ ============
+   setup slack, SS (ps)          +20.4        +9.1
+   hold slack, FF (ps)           +6.2         +6.0
+   clock latency, SS (ps)        307          321
+   cells, routed                 65,868       70,499
+   cell area, routed (um2)       9,936        10,534
+   wire length (um)              283,302      296,653
+   power (mW, estimate)          61.4         62.8
+   ============================= ============ ============
+
+The project's own checks
+------------------------
+
+Scan shift passed through all 17 chains (2,887 bits compared), SLVT is 0.0%
+of 70,499 cells, and port-register skew and pin order passed. The floorplan
+check failed on one item:
+
+.. code-block:: text
+
+   FAIL utilization: 61.2% of 17212 um2 free core (cells 10534 um2), limits 49.0% to 60.0%
+   check_floorplan: 6 passed, 1 failed
+
+The routed cells fill 61.2% of the free core on the plan's basis, over the
+project's ceiling of 60% that the check holds the routed layout to. The final
+netlist starts 3.2 points above the base (55.3% placed against 52.1%), as the
+plan has it, and the tree and repair then added 5.9 points, where the base's
+added 5.6. A 55% start leaves 5 points below the ceiling, and the tree and
+repair of this flow take about 6. The extra hold buffers of the final tree
+(1,792 against 589) are about 0.8 points of it. The miss stays listed in
+signoff/pending with its figure. The ceiling is the project's own, not the
+specification's, and it is kept as it is.

@@ -27,6 +27,7 @@ cells without taps. Each run that decided something has its own record beside th
    `final_layout`_    final, bf9d23f    placement −26.2        −1,366       +440.1        −6.9          0            64,574 9,510
    `final_layout`_    final, bf9d23f    tree      0.0          0            +411.7        +10.0                      69,940 10,487
    `final_layout`_    final, bf9d23f    groute    −2.7         −13          +394.6        +9.6          0            70,499 10,534
+   `final_layout`_    final, bf9d23f    routed    +9.1         0            +404.7        +6.0          0        0   70,499 10,534
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst

@@ -12,43 +12,65 @@ weighting.
 
 ![Routed base design, M1 to M4 and the macro outlines (run base_rebuild, flow of bf9d23f)](runs/cerise_rdoq_base_routed.png)
 
-The base revision is signed off: rebuilt from the current flow and
-constraints, its whole `signoff run` gave SIGNOFF PASS in both modes at every
-corner (run base_rebuild). The final revision, which adds the
-activity-adaptive weighting, is placed, clocked and globally routed in the
-base's frozen floorplan (run final_layout), and its function checks pass, but
-it has not been signed off yet, so the block as a whole is **not signed off**.
-The open items are in `signoff/pending`.
+![Routed final design in the same floorplan (run final_layout, flow of bf9d23f)](runs/cerise_rdoq_final_routed.png)
+
+Both revisions are signed off in one frozen outline. The base, rebuilt from
+the current flow and constraints, and the final revision, which adds the
+activity-adaptive weighting and was placed and routed again inside the base's
+frozen floorplan database, each gave SIGNOFF PASS in the whole `signoff run`,
+in both modes at every corner (runs base_rebuild and final_layout). The final
+revision's run includes the `[frozen]` check of its pins, pin order and
+outline against the base's database, and the project's DEF comparison found
+every pin, macro and grid wire of the two routed layouts identical. The
+project's own checks passed on the base and on the final revision except one:
+its routed layout fills 61.2% of the free core, over the project's own ceiling
+of 60%, so `make signoff` as a whole still ends with a failure. What stays
+open is listed under Open items below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run that made them. The RTL froze at c6cfd65, and the final
-revision is the patch of `eco/` on it. base_rebuild was built with the stage
-scripts and constraints of bf9d23f, and final_layout with those of bf9d23f and
-the bench patch of b2ceb4a. Runs are described in `runs/`.
+revision is the patches of `eco/` on it. base_rebuild was built with the stage
+scripts and constraints of bf9d23f, and final_layout with the same and the
+bench patch of b2ceb4a. Runs are described in `runs/`. Timing, power and IR
+figures for paths that touch the SRAM macros rest on their typical-only views
+and are estimates.
 
 | Target | Specification | Base | Final | Run |
 |---|---|---|---|---|
-| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +20.4 ps at SS with extracted parasitics (+274.5 TT, +368.1 FF) | -2.7 ps at global route, estimated parasitics | base_rebuild; final_layout |
-| `hclk` period | 2000 ps, setup uncertainty 60 ps | +395.3 ps at SS, extracted (flow report) | +394.6 ps at global route | base_rebuild; final_layout |
-| Hold | 8 ps uncertainty | +6.2 ps at FF, +26.1 ps at SS | +9.6 ps at global route (slow and fast loaded) | base_rebuild; final_layout |
-| Scan shift, 100 MHz | met in the `shift` mode | setup slack +927 ps; all 17 chains flushed on the final netlist | not yet judged | base_rebuild |
-| Throughput | 1000 units per kcycle, no gap between tiles | 1000 | 1000 | bench `workload`, base_rebuild; final bench, b2ceb4a |
-| Latency, port to bank write | at most 56 cycles | 43 gap-free, 49 at 84% spread load, 15 last unit to full bank | 44, 50, 16 | bench `workload` and `latency84`, base_rebuild; final bench, b2ceb4a |
-| Weighting | every level against the model with `CONTROL.WEIGHT_EN` set | not in the base | 6,832 beats of the six weighting cases and 9,232 of the configuration run read with the weighting on, all matching | final bench, b2ceb4a |
-| Size | about 50,000 instances (base), 54,000 (final); corrected to about 65,000 and 70,000 | 60,452 cells synthesized; 65,868 cells and 4,443 taps routed, at `RATE_ENTRIES` 16, the smallest accepted | 64,218 cells synthesized (+6.2%), 70,499 and 4,443 taps at global route | base_rebuild; final_layout |
-| Outline | frozen at base hand-off, about 2.2:1 | die 237.168 x 110.160 um = 26,126 um2 (core 232.848 x 105.840 um) | the base's, read from its frozen database | base_rebuild; final_layout |
-| Utilization, plan's basis | final at 55%, base about 51% | 52.1% placed (frozen_outline), 57.7% routed | 55.3% placed | base_rebuild; final_layout |
-| Pins, macros and grid | identical in both revisions | frozen database | taken from it by `flow/frozen.tcl`; DEF comparison not yet run on a routed final | final_layout |
-| SLVT share | at most 28% of cells | 0.0% (LVT 18,027, RVT 47,841) | not yet judged | base_rebuild |
-| Static IR drop | within 2% per rail at 3 mW a macro | 0.68% (4.8 mV), estimate with typical-only macro views | not yet judged | base_rebuild |
-| Power | no target | 61.4 mW at the workload, typical corner (estimate) | not yet judged | base_rebuild |
-| Clock-pin slew, typical | at most 60 ps | 26.2 ps at the registers, 36.9 ps at the macros | not yet judged | base_rebuild |
-| Port-register skew | 5% of the period | 45.6 ps worst (slow corner) | not yet judged | base_rebuild |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | base_rebuild; final function run, b2ceb4a |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100%, 100% | base_rebuild; final function run, b2ceb4a |
-| DRC, LVS, routing | clean | 0 router violations; DRC 0 in judged rules (58 of 288 windows); LVS by tracing, no device deck in ASAP7 | not routed yet | base_rebuild |
-| Sign-off | SIGNOFF PASS in both revisions | SIGNOFF PASS, 28 checks passed | not yet run | base_rebuild |
+| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +20.4 ps at SS with extracted parasitics (+274.5 TT, +368.1 FF) | +9.1 ps at SS (+261.1 TT, +353.4 FF) | base_rebuild; final_layout |
+| `hclk` period | 2000 ps, setup uncertainty 60 ps | +395.3 ps at SS, extracted (flow report) | +404.7 ps at SS, extracted (flow report) | base_rebuild; final_layout |
+| Hold | 8 ps uncertainty | +6.2 ps at FF, +26.1 ps at SS | +6.0 ps at FF, +16.9 ps at SS | base_rebuild; final_layout |
+| Scan shift, 100 MHz | met in the `shift` mode | setup slack +927 ps; all 17 chains flushed on the final netlist | +964 ps; all 17 chains flushed | base_rebuild; final_layout |
+| Throughput | 1000 units per kcycle, no gap between tiles | 1000 | 1000 | bench `workload`, base_rebuild; final_layout |
+| Latency, port to bank write | at most 56 cycles | 43 gap-free, 49 at 84% spread load, 15 last unit to full bank | 44, 50, 16 | bench `workload` and `latency84`, base_rebuild; final_layout |
+| Weighting | every level against the model with `CONTROL.WEIGHT_EN` set | not in the base | 6,832 beats of the six weighting cases and 9,232 of the configuration run read with the weighting on, all matching | final_layout |
+| Size | about 50,000 instances (base), 54,000 (final); corrected to about 65,000 and 70,000 | 60,452 cells synthesized; 65,868 cells and 4,443 taps routed, at `RATE_ENTRIES` 16, the smallest accepted | 64,210 synthesized (+6.2%, goal 4 to 12%); 70,499 and 4,443 taps routed (10,534 um2, goal at most 11,128) | base_rebuild; final_layout |
+| Outline | frozen at base hand-off, about 2.2:1 | die 237.168 x 110.160 um = 26,126 um2 (core 232.848 x 105.840 um) | the same, `[frozen]` outline passed | base_rebuild; final_layout |
+| Utilization, plan's basis | final at 55%, base about 51% | 52.1% placed (frozen_outline), 57.7% routed | 55.3% placed, 61.2% routed, over the project's ceiling of 60% (floorplan check FAIL) | base_rebuild; final_layout |
+| Pins, macros and grid | identical in both revisions | frozen database | `[frozen]` pins and pin order passed; DEF comparison: 302 pins, 8 macros, 60,502 grid segments and 12 vias identical | final_layout |
+| SLVT share | at most 28% of cells | 0.0% (LVT 18,027, RVT 47,841) | 0.0% (LVT 19,650, RVT 50,849) | base_rebuild; final_layout |
+| Static IR drop | within 2% per rail at 3 mW a macro | 0.68% (4.8 mV), estimate | 0.80% (5.6 mV), estimate | base_rebuild; final_layout |
+| Power | no target | 61.4 mW at the workload, typical corner (estimate) | 62.8 mW (estimate) | base_rebuild; final_layout |
+| Clock-pin slew, typical | at most 60 ps | 26.2 ps at the registers, 36.9 ps at the macros | 33.5 ps worst | base_rebuild; final_layout |
+| Port-register skew | 5% of the period | 45.6 ps worst (slow corner) | 39.5 ps worst | base_rebuild; final_layout |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | base_rebuild; final_layout |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100%, 100% | base_rebuild; final_layout |
+| DRC, LVS, routing | clean | 0 router violations; DRC 0 in judged rules (58 of 288 windows); LVS by tracing, no device deck in ASAP7 | the same | base_rebuild; final_layout |
+| Sign-off | SIGNOFF PASS in both revisions | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed (with `[frozen]` and the goals of the drop) | base_rebuild; final_layout |
+
+### Open items
+
+- The size targets of the specification (about 50,000 and 54,000 instances)
+  are not met at the smallest accepted `RATE_ENTRIES`; the locked cell limit
+  is not exceeded.
+- The final revision's routed layout fills 61.2% of the free core, over the
+  project's own ceiling of 60% in the floorplan check, which therefore fails on
+  it (the other six items pass), so `make signoff` ends with a failure. The
+  cause and fix are in `signoff/pending`.
+- Hold at the fast corner is thin in both revisions (+6.2 ps and +6.0 ps).
+- The DRC deck judged 58 of the die's 288 windows in each run.
+- Two mutants survive in both revisions (`signoff/pending`).
 
 ## Using the repository
 
