@@ -83,9 +83,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/cerise_rdoq.toml --only lock,design,bench`, the
-flow through placement with its checks, `signoff run --early` on the placed
-database and the floorplan check. Other targets:
+It runs `signoff run signoff/cerise_rdoq.toml --only
+lock,design,bench,mutants,coverage` for the final revision (`-D
+revision=final`, on the patched copy) and for the base, the four-state check,
+the base flow through placement with its checks, `signoff run --early` on the
+placed database and the floorplan check. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -93,7 +95,8 @@ database and the floorplan check. Other targets:
 | `make stitch`, `cts`, `groute`, `route`, `eco`, `final` | scan chains, clock trees, global and detailed routing, the ECO round and the final layout with its GDS and picture |
 | `make views` | hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode and the pin-order file |
 | `make ... REVISION=final` | the same stages for the final revision under `build/final/`, from the patched copy of the RTL; its `power` stage is the base's frozen floorplan database (outline, pins, macros, taps and grid) with the final netlist read into it (`flow/frozen.tcl`) |
-| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base`, then `final`) with the project's own checks (`make backend-checks`), then `make compare-def` |
+| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base`, then `final`) with the project's own checks (`make backend-checks`), then `make compare-def`; `make signoff-revision REVISION=...` is one revision's half. The two detailed routes peak at about 25 GB each, so on a 48 GB machine they must not run side by side |
+| `python3 eco/make_cases.py` | regenerates the weighting cases in `eco/cases/` from the reference model |
 | `make compare-def` | compares the two routed DEFs: outline, every pin, every macro and the grid's special wires |
 | `make final-rtl` | applies the final revision's patches in `eco/` to a copy of the RTL and bench |
 | `make -f tests/xcheck/xcheck.mk xcheck` | four-state Icarus run: no control output unknown after reset |
