@@ -24,9 +24,11 @@ YOSYS := $(RUN) yosys
 
 # A stage's stamp holds the hashes of its inputs and settings. It is rewritten only when they change,
 # so a stage reruns when the content of an input changes and never for a date alone.
+# The two revisions' builds run side by side and both look at the base's early stamps, so each writes its
+# own temporary file.
 define stamp
-@mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@mkdir -p $(@D); new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # A stage's tool writes its log beside the output, and the end of the log is shown when it fails.
@@ -36,7 +38,7 @@ define run
 endef
 
 .PHONY: all synth floorplan power scan place check-floorplan early function power-sources \
-  check-power-sources picture signoff signoff-revision compare-def ci clean FORCE
+  check-power-sources picture signoff signoff-revision release release-revision compare-def ci clean FORCE
 all: place
 
 # Synthesis
@@ -91,7 +93,8 @@ $(B)/scan/$(DESIGN).odb: $(B)/scan/inputs.sha256
 place: $(B)/place/$(DESIGN).odb
 $(B)/place/inputs.sha256: $(B)/scan/$(DESIGN).odb flow/place.tcl flow/report.tcl flow/setup.tcl \
   flow/platform.tcl $(sort $(FUNC_SDC) $(wildcard constraints/*.sdc)) FORCE
-	$(call stamp,$(SYNTH_VT) $(FUNC_SDC) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CLOCK_WIRE_LAYER) $(PLACE_DENSITY))
+	$(call stamp,$(SYNTH_VT) $(FUNC_SDC) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CLOCK_WIRE_LAYER) $(PLACE_DENSITY) \
+	  $(FLOW_THREADS))
 $(B)/place/$(DESIGN).odb: $(B)/place/inputs.sha256
 	$(call run,$(OPENROAD) flow/place.tcl)
 
@@ -124,17 +127,37 @@ early: $(REVISION_FILES)
 	$(SIGNOFF_RUN) --early $(B)/place/$(DESIGN).odb --out $(SIGNOFF_OUT)/$(REVISION)/early
 
 # Whole sign-off of both revisions, each routed layout with the project's own checks on it, then the
-# comparison of their DEFs. Every part runs whatever another gives, and the target fails if any does.
+# comparison of their DEFs. Once the base's frozen floorplan exists, the two revisions are built side by
+# side on their own cores, and each log goes to the build folder. Their detailed routes take turns (see
+# the route stage). Every part runs whatever another gives, and the target fails if any does.
 REVISIONS = base final
+SIGNOFF_CPUS_base ?= $(BASE_CPUS)
+SIGNOFF_CPUS_final ?= $(FINAL_CPUS)
 signoff:
-	@status=0; for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory signoff-revision REVISION=$$revision || status=1; \
+	@$(MAKE) --no-print-directory power REVISION=base
+	@status=0; pids=; for revision in $(REVISIONS); do \
+	  cpus=$(SIGNOFF_CPUS_base); [ $$revision = final ] && cpus=$(SIGNOFF_CPUS_final); \
+	  echo "signoff: $$revision on cores $$cpus, log in $(BUILD_ROOT)/signoff_$$revision.log"; \
+	  taskset -c $$cpus $(MAKE) --no-print-directory signoff-revision REVISION=$$revision FLOW_CPUS=$$cpus \
+	    > $(BUILD_ROOT)/signoff_$$revision.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for revision in $(REVISIONS); do echo "== $$revision"; \
+	  grep -E '^(SIGNOFF|PASS|FAIL) |: [0-9]+ passed|^check_floorplan|^PORT SKEW|^make.*Error' \
+	    $(BUILD_ROOT)/signoff_$$revision.log || true; done; \
 	$(MAKE) --no-print-directory compare-def || status=1; exit $$status
 
 signoff-revision: $(REVISION_FILES) final views clock-reports
 	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(REVISION)/full || status=1; \
 	  $(MAKE) --no-print-directory -k backend-checks || status=1; exit $$status
+
+# The release bars on both revisions' layouts, once make signoff has built them
+release:
+	@status=0; for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory release-revision REVISION=$$revision || status=1; done; exit $$status
+
+release-revision: $(REVISION_FILES)
+	$(SIGNOFF_RUN) --release --out $(SIGNOFF_OUT)/$(REVISION)/release
 
 # Pins, macros and the grid of the final revision against the base
 compare-def:

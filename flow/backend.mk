@@ -42,23 +42,26 @@ $(B)/stitch/chains.txt: $(B)/stitch/$(DESIGN).odb
 cts: $(B)/cts/$(DESIGN).odb
 $(B)/cts/inputs.sha256: $(B)/stitch/$(DESIGN).odb flow/cts.tcl flow/report.tcl $(BACKEND_TCL) FORCE
 	$(call stamp,$(SYNTH_VT) $(CLOCK_WIRE_LAYER) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CTS_BUFFERS) \
-	  $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	  $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FLOW_THREADS))
 $(B)/cts/$(DESIGN).odb: $(B)/cts/inputs.sha256
 	$(call run,$(OPENROAD) flow/cts.tcl)
 
 # Global routing and repair, saved apart so that detailed routing can start again on its own
 groute: $(B)/groute/$(DESIGN).odb
 $(B)/groute/inputs.sha256: $(B)/cts/$(DESIGN).odb flow/groute.tcl flow/report.tcl $(BACKEND_TCL) FORCE
-	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+	  $(FLOW_THREADS))
 $(B)/groute/$(DESIGN).odb: $(B)/groute/inputs.sha256
 	$(call run,$(OPENROAD) flow/groute.tcl)
 
-# Detailed routing
+# Detailed routing, one revision at a time under a lock
+ROUTE_LOCK = $(BUILD_ROOT)/route.lock
 route: $(B)/route/$(DESIGN).odb
 $(B)/route/inputs.sha256: $(B)/groute/$(DESIGN).odb flow/route.tcl flow/report.tcl $(BACKEND_TCL) FORCE
-	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS))
+	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS))
 $(B)/route/$(DESIGN).odb: $(B)/route/inputs.sha256
-	$(call run,$(OPENROAD) flow/route.tcl)
+	$(call run,flock $(ROUTE_LOCK) taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -exit \
+	  -threads $(ROUTE_THREADS) flow/route.tcl)
 
 # ECO round on the routed layout, for the last violations
 eco: $(B)/eco/$(DESIGN).odb

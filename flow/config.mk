@@ -4,9 +4,15 @@ export DESIGN = cerise_rdoq
 export REVISION ?= base
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# Machine
+# Machine. Results repeat only at the same thread count, so the counts are fixed here and only the cores
+# may change. Detailed routing peaks near 27 GB, so the two revisions route one after the other on most
+# of the cores, and make signoff builds everything else for them side by side.
 FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-7
+ROUTE_THREADS ?= 14
+ROUTE_CPUS ?= 0-13
+BASE_CPUS ?= 0-7
+FINAL_CPUS ?= 7-14
 
 # Synthesis
 # LVT first gives the flops; SLVT is left to timing repair, which may use it where a path needs it.
