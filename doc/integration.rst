@@ -1,50 +1,420 @@
 Cerise-RDOQ integration notes
 =============================
 
-The block is delivered as a hard macro, `cerise_rdoq`, with its GDS, LEF
-abstract, Liberty timing views at the slow, typical and fast corners, the
-routed netlist, SPEF, the SDC of each mode and the pin-order file. Both
-revisions (base and final) share one outline, pin placement and power grid, so
-the chip's floorplan does not change when the final revision replaces the base.
+Cerise-RDOQ (`cerise_rdoq`) is the rate-distortion optimized residual
+quantizer of the LCEVC enhancement encoder. The chip gets it as a flat ASAP7
+hard macro with eight 256x64 SRAM macros inside, clocked at 891 MHz on `clk`
+and at 500 MHz on the AHB-Lite clock `hclk`. It is delivered in two revisions.
+The base revision froze the outline, the pins and their order, the macro
+placement and the power grid. The final revision adds activity-adaptive
+distortion weighting and was placed and routed again inside that frozen
+floorplan, so it takes the base's place at the chip without any change to the
+chip's floorplan, pins or power hookup.
 
-Placement at the chip level
----------------------------
+Every measured figure is kept in the tables under `Figures`_ at the end, with
+the run that made it: base_rebuild for the base revision and final_layout for
+the final one.
+
+Deliverables
+------------
+
+Both revisions are delivered as the same set of views. `make views` writes
+the base's views to build/base/views/, and `make views REVISION=final` writes
+the final's to build/final/views/.
+
+.. table:: Views of one revision
+
+   ============== ======================================== ==================================================
+   View           Files                                    Contents
+   ============== ======================================== ==================================================
+   GDS            ``cerise_rdoq.gds``                      routed layout, with the SRAM macros as empty cells
+   LEF abstract   ``cerise_rdoq.lef``                      outline, signal pins, M9 power pins, obstructions
+   Liberty        ``cerise_rdoq_slow.lib``,                timing model at the slow, typical and fast corners
+                  ``cerise_rdoq_typical.lib``,
+                  ``cerise_rdoq_fast.lib``
+   Netlist        ``cerise_rdoq.v``                        routed netlist, without taps and fillers
+   SPEF           ``cerise_rdoq_slow.spef``,               parasitics of the routed layout
+                  ``cerise_rdoq_typical.spef``,
+                  ``cerise_rdoq_fast.spef``
+   SDC            ``cerise_rdoq_func.sdc``,                the block's constraints of each mode, as read on
+                  ``cerise_rdoq_shift.sdc``                the routed layout
+   Pin order      ``cerise_rdoq_pins.txt``                 each signal pin's edge, place along it, layer and
+                                                           center
+   ============== ======================================== ==================================================
+
+.. table:: Make targets
+
+   ====================================== ==========================================================================
+   Target                                 What it builds
+   ====================================== ==========================================================================
+   `make views`                           the base revision from its RTL to the routed layout, and its views
+   `make views REVISION=final`            the final revision from the patched copy of the RTL (`make final-rtl`),
+                                          starting from the base's frozen floorplan database, and its views
+   `make clock-reports`                   the clock reports after the tree and on the routed layout, at each
+                                          corner (add ``REVISION=final`` for the final revision)
+   `make signoff`                         both revisions to their views, the whole sign-off of each with the
+                                          project's own checks, and the DEF comparison
+   `make compare-def`                     the DEF comparison of the two routed layouts
+   ====================================== ==========================================================================
+
+The Liberty views are written one corner to a session, from the extracted
+parasitics and the functional constraints without the driving cell on the
+clock ports. ASAP7 has one set of extraction rules, so the three SPEF files
+hold the same extraction. The SDC views state each port delay against a
+register inside the block (see `Clocks and port budgets`_), so they serve
+timing with the netlist and SPEF, not with the Liberty view.
+
+The netlist and the GDS keep the SRAMs as instances of the kit's
+`fakeram_256x64`, whose LEF and Liberty lie in the ASAP7 platform. The kit has
+no layout for it, so it is an empty cell in the GDS, and the chip's
+stream-out must put the SRAM's own layout in its place.
+
+Placement at the chip
+---------------------
 
 The block abuts the prefix coder along its south edge. The transform block
 feeds the west end of that edge, and the AHB-Lite bridge reaches the east end
-from across the die. The north edge carries `clk`, `hclk`, both resets and the
-scan ports. The east and west edges have no pins. Signal pins are on M5 and
-M7. The block uses M1 to M7 for signals and M8 and M9 for its power mesh,
-which the chip's grid joins from above.
+from across the die. The north edge carries the clocks, the resets and the
+scan ports in the gaps between the SRAM pairs, and the east and west edges
+have no pins. Signal pins alternate between M5 and M7. The block routes its
+signals on M1 to M7 and uses M8 and M9 for power only. The abstract's
+obstructions cover M1 to M9 over the core, so the chip routes nothing across
+the block.
 
-Clocks and resets
------------------
+.. table:: Pin groups, west to east (pin-order file, the same in both revisions)
 
-`clk` and `hclk` are asynchronous to each other and each needs its own tree
-at the chip level up to the block's pin. The block's port budgets count from
-the mean clock arrival at its own registers, so the chip balances its trees
-to the insertion delay that the Liberty views give. Both resets may be
-asserted asynchronously. Each is synchronized inside the block, and each must
-be held low for its minimum length (16 `clk` cycles for `rst_n`, 8 `hclk`
-cycles for `hresetn`) with both clocks running.
+   ===== ================================================= ========= ========= =====
+   Edge  Ports                                             From (um) To (um)   Count
+   ===== ================================================= ========= ========= =====
+   south `tu_*`, control first, then A, H, V, D            2.172     25.616    62
+   south `rd_d_*`, `cl_d_*`                                27.132    37.520    28
+   south `rd_v_*`, `cl_v_*`                                84.300    94.672    28
+   south `rd_h_*`, `cl_h_*`                                142.524   152.848   28
+   south `rd_a_*`, `cl_a_*`                                190.476   200.848   28
+   south `ahb_*`                                           202.380   235.024   86
+   north `clk`, `rst_n`, `scan_*`, `hclk`, `hresetn`       58.332    179.792   40
+   ===== ================================================= ========= ========= =====
 
-Start-up
---------
+Clocks and port budgets
+-----------------------
+
+`clk` (1122 ps) and `hclk` (2000 ps) are asynchronous to each other, and the
+block's crossings between them are inside. Each needs its own tree at the chip
+up to the block's pin.
+
+.. table:: Port budgets, as in the block's SDC
+
+   ============================================ ====== ======================== ========================
+   Ports                                        Clock  `func`, in and out       `shift`, in and out
+   ============================================ ====== ======================== ========================
+   `tu_*`                                       `clk`  505 ps (45%)             4 ns (40%)
+   `rd_*`, `cl_*`                               `clk`  449 ps (40%)             4 ns (40%)
+   `ahb_*`                                      `hclk` 1.0 ns (50%)             4 ns (40%)
+   `scan_en`, `scan_mode`, chains 0 to 15       `clk`  449 ps (40%)             4 ns (40%)
+   `scan_in[16]`, `scan_out[16]`                `hclk` 800 ps (40%)             4 ns (40%)
+   ============================================ ====== ======================== ========================
+
+The minimum delays are 0. `rst_n` and `hresetn` have no budget, because their
+release is synchronized inside, and the block bounds their wires to one
+`clk` period.
+
+Port budgets count from the mean clock arrival at the block's own registers,
+not from the clock pin. The block's SDC states each port delay against the
+register whose clock arrives nearest that mean (a reference pin), at every
+corner. A budget therefore holds at the chip only if the chip's registers on
+the far side of each port are clocked together with the block's registers.
+The chip must deliver `clk` and `hclk` to the block's pins earlier than to
+those registers, by the block's own insertion delay from its pin. How far
+the port registers lie from that mean is given under `Figures`_.
+
+The Liberty views already include that insertion delay. Their arcs run from
+the clock pin, so every setup, hold and clock-to-output value contains the
+block's tree, and the pins `clk` and `hclk` carry it as `min_clock_tree_path`
+and `max_clock_tree_path`. Timing with the views must not add a latency of its
+own for the block's tree. The views were written with a sharp edge at the
+clock pins, and their tables do not follow the slew that the chip's driver
+gives there.
+
+The clock reports (scripts/clock_report.tcl, `make clock-reports`) measure the
+insertion delay at every register and macro clock pin with extracted
+parasitics. They read the block's functional SDC, which drives each clock
+port from a BUFx4, so their figures also hold that driver's delay and the
+effect of its slew on the tree, and read higher than the views' clock tree
+paths. Both are given under `Figures`_.
+
+Resets and start-up
+-------------------
+
+Both resets are active low and may be asserted asynchronously, alone or
+together. Each is synchronized inside the block. A reset must be held low at
+the pin for at least its minimum length, with both clocks running, because
+that length also covers the handshake of the crossing into the other domain.
+
+.. table:: Minimum reset lengths (Cerise-RDOQ specification, section Resets)
+
+   ========= ====== ==========================
+   Reset     Clock  Minimum length, low at pin
+   ========= ====== ==========================
+   `rst_n`   `clk`  16 `clk` cycles
+   `hresetn` `hclk` 8 `hclk` cycles
+   ========= ====== ==========================
+
+A reset of one domain alone leaves the other domain running (Cerise-RDOQ
+interface, sections Resets and Requests that meet). `rst_n` alone empties the
+pipeline and the banks and drops the rate tables, and `tu_ready` stays low
+until `hclk` has resent its committed word. `hresetn` alone returns the
+registers to their defaults and sends the default word, which the lanes apply
+at a later frame start. An AHB access in the first cycles after `hresetn`
+rises is extended with `ahb_hreadyout` low, never lost. The specification's
+Resets section gives the full effect of each.
 
 After reset the block keeps `tu_ready` low until its first configuration word
 has arrived from `hclk`. The default word is sent by itself once `hresetn`
-has ended, so software needs to write the registers and `COMMIT` only to
-change the defaults. The coder returns one set of code lengths per lane after
-each tile it has read. Until a lane has a set, it writes the plain quantizer
+has ended, so software writes the registers and `COMMIT` only to change the
+defaults. The coder returns one set of code lengths per lane after each tile
+that it has read, and until a lane has a set it writes the plain quantizer
 levels.
+
+Power
+-----
+
+The block's grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh
+on M8 and M9 (flow/power.tcl). Its power pins are the M9 straps, which run
+north to south, 1.6 um wide, with VDD and VSS alternating 4 um apart, so each
+net has a strap every 8 um across the block. The chip's bumps, or its own
+supply straps above the block, land on the M9 straps of their net.
+
+The block's IR drop was judged with modeled bump pads on M9: 16 um pads on a
+20 um lattice centered on the die, VDD and VSS alternating like a
+checkerboard, so each net has a pad every 40 um along each row and column.
+The pad centers lie at x = 8.584 + 20i um (i from 0 to 11) and
+y = 15.08 + 20j um (j from 0 to 4), with VDD where i + j is even. Each pad
+feeds the grid at four points along every M9 strap of its net under it, and
+signoff/power_sources.toml lists these points (240 for VDD and 228 for VSS).
+The chip's bumps must sit on these sites at this pitch, or the block's drop
+must be judged again with the chip's own feed points.
+
+The specification's limit is 2% of the supply per rail, judged for the block
+alone from ideal supplies at those feed points. In the chip the drop of the
+chip's own grid and bumps up to the block's M9 straps adds to the block's, so
+the chip's budget must cover both. The block's figures are estimates (see
+`Estimates`_).
 
 Test
 ----
 
-In `shift` mode `scan_mode` is high (the reset synchronizers are bypassed, so
-the resets come straight from their pins) and `scan_en` opens every clock gate.
-There are 17 chains: `scan_in[15:0]` to `scan_out[15:0]` on `clk`, four in
-each lane column, and `scan_in[16]` to `scan_out[16]` on `hclk`. Both clocks
-run at 100 MHz in shift. The tester must hold `rst_n` and `hresetn` high while it shifts,
-because with the synchronizers bypassed a reset reaches the coder's valid and
-ready outputs through logic. The shift-mode constraints assume this.
+The block has 17 scan chains, each from `scan_in[k]` to `scan_out[k]`. No
+chain mixes clocks or ends on a synchronizer's first stage.
+
+.. table:: Scan chains
+
+   ============ ====== ===================================
+   Chain k      Clock  Flops
+   ============ ====== ===================================
+   0 to 3       `clk`  lane D column
+   4 to 7       `clk`  lane V column
+   8 to 11      `clk`  lane H column
+   12 to 15     `clk`  lane A column
+   16           `hclk` AHB slave and the `hclk` side
+   ============ ====== ===================================
+
+.. table:: Levels in scan shift
+
+   =================== ========= ===================================================================
+   Signal              Level     Effect
+   =================== ========= ===================================================================
+   `scan_mode`         high      the reset synchronizers are bypassed, so the resets come from the pins
+   `scan_en`           high      every scan flop takes its scan input and every clock gate is open
+   `rst_n`, `hresetn`  high      held through the whole shift
+   `clk`, `hclk`       100 MHz   both clocks run
+   =================== ========= ===================================================================
+
+The resets must stay high while the chains shift, because with the
+synchronizers bypassed a reset reaches the outputs that it holds low
+(`tu_ready`, `rd_X_valid`, `cl_X_ready` and `ahb_hreadyout`) through logic.
+The shift-mode constraints assume this. Only shift has constraints of its own
+(the `shift` mode). A capture cycle with `scan_mode` high and `scan_en` low is
+covered by neither mode.
+
+The kit's scan flop has only an inverted output, so every flop of a chain
+inverts the data that it passes on. The stitch stage writes each chain's flops
+in shift order to build/REVISION/stitch/chains.txt, which is not among the
+views. The chain lengths differ between the revisions (see `Figures`_).
+
+The final revision in place of the base
+---------------------------------------
+
+Nothing physical changes. The outline, the pins and their order, the macro
+placement and the power grid are those of the base. The final revision's
+sign-off holds its pins, pin order and outline to the base's frozen floorplan
+database (its `[frozen]` check), and the project's DEF comparison found every
+pin, macro and grid wire of the two routed layouts identical. The two LEF
+abstracts have the same size, pins and power pins. Their obstructions, which
+follow each layout's occupied area, differ by a few nanometers at the west
+edge.
+
+.. table:: What the chip sees change
+
+   ============================ ===================================== =========================================
+   Item                         Base                                  Final
+   ============================ ===================================== =========================================
+   `ID` (0x000), bits 7:0       revision 1 (``0x43524401``)           revision 2 (``0x43524402``)
+   `CONTROL.WEIGHT_EN` (bit 1)  reserved, reads 0, writes ignored     read-write, reset 0, applied at the next
+                                                                      frame start after `COMMIT`
+   Latency                      the latency table under `Figures`_    one `clk` cycle more through every lane
+   Code-length set              its last beat at most 5 cycles        its last beat at most 6 cycles after
+                                after the first unit of the tile      the first unit of the tile that it
+                                that it serves                        serves
+   Timing views                 the base's                            new Liberty, netlist, SPEF and SDC
+   Scan chains                  the base's lengths                    new lengths and order
+   Power and IR drop            the power table under `Figures`_      higher, in the same table
+   ============================ ===================================== =========================================
+
+With `WEIGHT_EN` clear the final revision writes exactly the levels of the
+base, and software written for the base, which writes the bit as zero, runs
+unchanged. The weighting is a field of the committed word like any other, so
+it takes effect at a frame start.
+
+The latency limit of 56 cycles holds in both revisions. The tables are read
+one cycle later in the final revision, so a code-length set may end one cycle
+later and still serve a tile.
+
+The final netlist was placed, clocked and routed again, so every timing view
+differs. The chip's timing must be run again with the final revision's views,
+and the chip's clock balance checked against the final revision's insertion
+delay, whose mean at the registers is later than the base's at every corner. The chip's power and IR
+analysis must take the final revision's figures, and the test patterns must
+be generated again for the new chains.
+
+Estimates
+---------
+
+The SRAM macro has only a typical Liberty view. The block's SDC times it at
+every corner with that view and with derates of 10%, early and late, twice the
+cells' 5%. Figures that rest on it are estimates:
+
+* the slack of paths inside the block that start or end at a macro
+* the IR drop, in which each macro draws the specification's 3 mW
+* the power, of which the macros are the largest share
+
+No port arc of the Liberty views passes through a macro, because every port is
+registered at the block's edge (Cerise-RDOQ specification, section Port
+budgets).
+
+Figures
+-------
+
+Every figure below comes from the named run: base_rebuild for the base
+revision and final_layout for the final one. The clock figures are from the
+clock reports of those runs' routed layouts
+(build/REVISION/final/clock_CORNER.txt), the Liberty figures from their views,
+and the rest from the whole `signoff run` of each layout (with its bench) and
+from the project's own checks on it.
+
+.. table:: Clock insertion delay with the BUFx4 driver at the port, rising edge in ps (base from base_rebuild, final from final_layout)
+
+   ====== ========= ======= ======== ========= ======== ========= ========== =========
+   Clock  Sinks     Corner  Base min Base mean Base max Final min Final mean Final max
+   ====== ========= ======= ======== ========= ======== ========= ========== =========
+   `clk`  registers slow    270.3    307.5     354.1    273.2     321.4      372.0
+   `clk`  registers typical 197.8    226.7     261.2    198.7     237.0      272.6
+   `clk`  registers fast    158.7    183.0     211.5    158.4     191.2      223.5
+   `clk`  SRAMs     slow    351.3    359.0     368.0    356.6     365.7      379.3
+   `clk`  SRAMs     typical 261.7    267.8     275.3    264.5     272.3      284.8
+   `clk`  SRAMs     fast    212.8    218.1     224.9    214.6     221.8      234.1
+   `hclk` registers slow    171.6    179.0     189.7    174.9     182.0      188.5
+   `hclk` registers typical 125.5    129.6     138.7    127.6     132.2      136.7
+   `hclk` registers fast    100.0    103.4     111.4    102.1     105.7      109.1
+   ====== ========= ======= ======== ========= ======== ========= ========== =========
+
+.. table:: Clock tree path of the Liberty views from the pin, rising edge in ps (base from base_rebuild, final from final_layout)
+
+   ====== ======= ======== ======== ========= =========
+   Clock  Corner  Base min Base max Final min Final max
+   ====== ======= ======== ======== ========= =========
+   `clk`  slow    228.6    340.6    229.7     349.8
+   `clk`  typical 173.8    261.4    173.6     270.0
+   `clk`  fast    142.8    216.9    141.9     226.0
+   `hclk` slow    134.1    162.5    136.1     162.6
+   `hclk` typical 104.1    124.2    105.9     122.9
+   `hclk` fast    85.6     102.3    88.5      100.6
+   ====== ======= ======== ======== ========= =========
+
+.. table:: Port registers farthest from the mean arrival (ps, window 56.1 on `clk` and 100 on `hclk`)
+
+   ====== ======= ============ ============
+   Clock  Corner  base_rebuild final_layout
+   ====== ======= ============ ============
+   `clk`  slow    +45.6        -39.5
+   `clk`  typical +33.7        +33.6
+   `clk`  fast    +28.2        +32.3
+   `hclk` slow    +10.6        -7.1
+   `hclk` typical +9.1         -4.6
+   `hclk` fast    +8.0         -3.7
+   ====== ======= ============ ============
+
+.. table:: Block timing with extracted parasitics (slack in ps)
+
+   ============================= ============ ============
+   Figure                        base_rebuild final_layout
+   ============================= ============ ============
+   setup, `func`, slow           +20.4        +9.1
+   setup, `func`, typical        +274.5       +261.1
+   setup, `func`, fast           +368.1       +353.4
+   hold, `func`, slow            +26.1        +16.9
+   hold, `func`, typical         +15.1        +15.2
+   hold, `func`, fast            +6.2         +6.0
+   setup, `shift`, slow          +927         +964
+   ============================= ============ ============
+
+.. table:: Power and IR drop at the typical corner (estimates)
+
+   =============================================== =============== ===============
+   Figure                                          base_rebuild    final_layout
+   =============================================== =============== ===============
+   power, bench run ``test=workload``, `func`      61.4 mW         62.8 mW
+   of which the SRAM macros                        44.2 mW         44.2 mW
+   IR drop, VDD                                    0.64% (4.49 mV) 0.80% (5.63 mV)
+   IR drop, VSS                                    0.68% (4.79 mV) 0.79% (5.52 mV)
+   =============================================== =============== ===============
+
+The power comes from activity simulated without cell delays, so glitch power
+is left out.
+
+.. table:: Latency in `clk` cycles (bench, limit 56)
+
+   ============================================== ============ ============
+   Figure                                         base_rebuild final_layout
+   ============================================== ============ ============
+   unit to bank write, no idle cycles             43           44
+   unit to bank write, 84% load spread evenly     49           50
+   last unit of a tile to its bank full           15           16
+   ============================================== ============ ============
+
+.. table:: Scan chain lengths in flops
+
+   ============ ============ ============
+   Chains       base_rebuild final_layout
+   ============ ============ ============
+   0 to 3       602 to 603   616
+   4 to 7       631          678 to 679
+   8 to 11      613 to 614   604
+   12 to 15     562 to 563   611
+   16           264          267
+   ============ ============ ============
+
+Scan shift was simulated through all 17 chains on the routed netlist of each
+run, with 2,475 bits compared in base_rebuild and 2,887 in final_layout.
+
+.. table:: Frozen floorplan, final_layout against base_rebuild
+
+   ============================================== =======================================
+   Check                                          Result
+   ============================================== =======================================
+   `[frozen]` pins, pin order, outline            0 changes each
+   DEF comparison, pins                           302 in each, 0 differences
+   DEF comparison, macros                         8 in each, 0 differences
+   DEF comparison, grid                           60,502 wire segments and 12 vias, 0 differences
+   DEF comparison, outline                        die 237.168 by 110.160 um, 0 differences
+   LEF obstruction, west edge                     2.141 um in base, 2.149 um in final
+   ============================================== =======================================

@@ -165,7 +165,7 @@ Requests that meet
    `COMMIT` while another commit waits                 the later committed word replaces the waiting one; one word is sent
    read of `STATUS` in the cycle of a status update    the old or the new status word, whole; the order is free
    two words received before one frame start           the later replaces the earlier; only it is applied and counted
-   set completes as a tile start reaches rate lookup   used by a tile whose first unit is taken at most 5 cycles before the set's last beat; else it waits
+   set completes as a tile start reaches rate lookup   used by a tile whose first unit is taken at most 5 cycles (6 in final) before the set's last beat; else it waits
    set completes while no tile is open                 the set becomes active at once and `cl_X_ready` rises
    tile claims a bank still being read in any lane     bank hold: the write side and `tu_ready` stop until it is empty
    framing error                                       as in the specification's table; the sticky bit is set
