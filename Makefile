@@ -126,10 +126,11 @@ function: $(REVISION_FILES)
 early: $(REVISION_FILES)
 	$(SIGNOFF_RUN) --early $(B)/place/$(DESIGN).odb --out $(SIGNOFF_OUT)/$(REVISION)/early
 
-# Whole sign-off of both revisions, each routed layout with the project's own checks on it, then the
-# comparison of their DEFs. Once the base's frozen floorplan exists, the two revisions are built side by
-# side on their own cores, and each log goes to the build folder. Their detailed routes take turns (see
-# the route stage). Every part runs whatever another gives, and the target fails if any does.
+# Whole sign-off of both revisions, each routed layout with the project's own checks and the read-back
+# of its views, then the comparison of their DEFs and pin orders. Once the base's frozen floorplan
+# exists, the two revisions are built side by side on their own cores, and each log goes to the build
+# folder. Their detailed routes take turns (see the route stage). Every part runs whatever another
+# gives, and the target fails if any does.
 REVISIONS = base final
 SIGNOFF_CPUS_base ?= $(BASE_CPUS)
 SIGNOFF_CPUS_final ?= $(FINAL_CPUS)
@@ -143,13 +144,14 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for revision in $(REVISIONS); do echo "== $$revision"; \
-	  grep -E '^(SIGNOFF|PASS|FAIL) |: [0-9]+ passed|^check_floorplan|^PORT SKEW|^make.*Error' \
+	  grep -E '^(SIGNOFF|PASS|FAIL) |: [0-9]+ passed|^check_floorplan|^PORT SKEW|^READBACK|^make.*Error' \
 	    $(BUILD_ROOT)/signoff_$$revision.log || true; done; \
-	$(MAKE) --no-print-directory compare-def || status=1; exit $$status
+	$(MAKE) --no-print-directory compare-def || status=1; \
+	$(MAKE) --no-print-directory compare-pins || status=1; exit $$status
 
 signoff-revision: $(REVISION_FILES) final views clock-reports
 	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(REVISION)/full || status=1; \
-	  $(MAKE) --no-print-directory -k backend-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k backend-checks readback-timing readback-gds || status=1; exit $$status
 
 # The release bars on both revisions' layouts, once make signoff has built them
 release:
@@ -180,4 +182,5 @@ clean:
 
 -include tests/xcheck/xcheck.mk
 include flow/backend.mk
+include flow/readback.mk
 include eco/eco.mk

@@ -1,0 +1,182 @@
+Read-back of the hand-off views
+===============================
+
+We read each hand-off view back the way chip integration will, with the
+targets of flow/readback.mk, on the views of the runs `base_rebuild` and
+`final_layout` in the existing build (build/base/views and build/final/views,
+with the routed databases and SPEF in build/REVISION/final). The block's own
+figures come from those routed databases with the functional SDC, one corner
+a session, and are held against the full sign-off report of the same layouts.
+Everything ran on one core with one thread.
+
+Timing
+------
+
+scripts/readback_timing.tcl builds a top from the LEF view, in which every
+pin of `cerise_rdoq` is a top port of the same name, and reads the tech LEF,
+the cells' LEF and Liberty of the corner and the block's LEF and Liberty view.
+The top is constrained by constraints/cerise_rdoq_func.sdc itself, less the
+crossings (which name registers inside the block) and the derates (which would
+scale the view's arcs as if the block were one cell), so the views are read as
+written. The budgets count from the reference register
+that `at_mean_arrival` picks inside the block, which the top cannot see, so
+each port delay is moved by that register's arrival at the same corner: the
+late one for `-max` and the early one for `-min`, as the timer takes it. The
+block session reads the routed database and SPEF as sign-off does and reports,
+for each port, the worst path of every check.
+
+The block side agrees with sign-off to the tenth of a picosecond at every
+corner where both were compared: the mean clock arrivals (321.4 and 182.0 ps
+for clk and hclk at slow in final), the worst output setup and output hold,
+the recovery check from `rst_n` and the input paths that sign-off names
+(for example hold from `scan_in[16]`, 16.9 ps at slow).
+
+The views do not agree with the block. Every group shows the view optimistic,
+by more than 5 ps everywhere but the AHB output setup. Worst slack by group
+in final at slow and typical, view under the top against the routed block
+(ps, `make readback-timing`, output in the build folder):
+
+=========  =====  ======  ======  ======  ======  ======  ======
+Group      Check  Slow                    Typical
+---------  -----  ----------------------  ----------------------
+\                 View    Block   Diff    View    Block   Diff
+=========  =====  ======  ======  ======  ======  ======  ======
+tu_in      setup  290.7   270.1   +20.6   385.9   367.3   +18.6
+tu_in      hold   91.5    57.5    +34.1   50.4    29.9    +20.5
+tu_ready   setup  171.3   135.8   +35.5   296.8   275.0   +21.8
+tu_ready   hold   443.4   199.8   +243.7  312.2   143.2   +169.1
+rd_in      setup  110.1   76.5    +33.6   288.5   261.1   +27.4
+rd_in      hold   71.1    38.3    +32.8   41.8    22.2    +19.6
+rd_out     setup  207.6   170.8   +36.8   346.4   324.0   +22.4
+rd_out     hold   170.3   126.0   +44.3   119.3   84.7    +34.5
+cl_in      setup  258.9   235.9   +23.0   383.6   364.4   +19.1
+cl_in      hold   71.9    45.7    +26.1   44.2    28.3    +15.9
+cl_out     setup  267.7   233.4   +34.3   380.7   359.7   +21.0
+cl_out     hold   270.6   153.9   +116.8  191.3   104.1   +87.1
+ahb_in     setup  430.2   404.3   +25.9   598.2   576.6   +21.5
+ahb_in     hold   49.5    31.1    +18.4   34.4    24.0    +10.4
+ahb_out    setup  648.6   638.3   +10.4   740.4   737.3   +3.0
+ahb_out    hold   173.4   127.6   +45.8   120.7   85.7    +35.0
+scan_in    setup  292.0   267.2   +24.8   415.3   394.0   +21.2
+scan_in    hold   34.6    16.9    +17.6   26.6    16.7    +9.9
+scan_out   setup  349.4   322.1   +27.3   431.3   414.2   +17.0
+scan_out   hold   207.3   149.5   +57.8   152.5   109.5   +43.1
+resets     setup  1154.7  961.9   +192.8  1150.0  1003.6  +146.4
+=========  =====  ======  ======  ======  ======  ======  ======
+
+At fast the picture is the same and smaller: the view is 6.7 to 23.2 ps
+optimistic on the inputs, 0.4 to 15.3 ps on output setup and 27.5 to 123.9 ps
+on output hold (`rd_in` hold 27.2 ps in the view against 13.9 ps in the block).
+The run printed READBACK TIMING FAIL final with 61 problems over the three
+corners, all of them group differences, and none in the comparison with the
+sign-off report.
+
+`scan_en` and `scan_mode` are held by case analysis on both sides, the clocks
+are not port paths, and the SDC leaves the resets no hold check. The ports
+without any path (`ahb_htrans[0]`, `ahb_hwdata[31:12]`, and the eight
+`ahb_hrdata` bits that the block ties off) have none on either side.
+
+Causes
+------
+
+Only the resets' difference is a limit of any timing model, and it is the one
+row of scripts/readback_known.txt. Their bound is a max delay that ignores
+clock latency, but the model's check arcs for them already have the
+synchronizers' clock latency taken off, so the view gains that latency back.
+
+The others come from the Liberty views as write_timing_model wrote them.
+
+* Output hold. Each clock-to-output arc has one table, which holds the longest
+  path. `tu_ready` has two: 716 ps from the reset synchronizer and 479 ps from
+  `u_input.ready_reg` (block at slow, after the clock port). The view gives
+  716 ps to the hold check, so its hold slack at the top is 243.7 ps too high.
+  The same holds for `cl_X_ready`, `rd_X_valid`, `ahb_hreadyout` and the
+  scan outputs. This can hide a hold miss in the neighbour's input registers.
+* Input setup and hold, output setup. With the views' own SDC
+  (build/final/views/model_slow.sdc) on the routed layout, `tu_valid` arrives
+  at `u_input.port_valid_reg/D` 252.6 ps after the input delay, the register
+  is clocked 272.0 ps after the edge, and its setup time is 19.5 ps, so its
+  setup arc should be about +0.1 ps. The view has −26.3 ps (fall). Likewise
+  the clock-to-output arc of `rd_d_valid` is 747.7 ps in the view and 775.5 ps
+  in that session. The views lose 10 to 35 ps of each window at slow, about
+  what the 5% derates of the clock and data paths amount to.
+
+Neither can be mended in the read-back script, and flow/views.tcl was not
+changed. Until the views carry minimum delays and the derated windows, the
+timing read-back fails on them, as it should.
+
+GDS
+---
+
+scripts/readback_gds.py reads the GDS and the LEF and takes the label and
+outline layers from the LEF/DEF layer map of the platform's asap7.lyt (labels
+on datatype 2 of each metal, the die outline on 235/0). We judge the outline
+by the box on that outline layer, which the stream-out draws from the die
+area, so it is the block's boundary as the LEF gives it. The bounding box of
+all shapes is only required to lie inside it, because a shape outside the
+outline would otherwise pass unseen. The LEF has supply pins (`VDD`, `VSS` on
+M9) and the GDS labels them, so they are checked like the signal pins.
+
+=========  =========================================================
+Revision   Result
+=========  =========================================================
+base       READBACK GDS PASS: top cell cerise_rdoq, outline 237.168 x
+           110.16 um at the origin, 302 LEF pins (2 supplies) with 302
+           labels, each on the pin's layer inside its shape
+final      the same
+=========  =========================================================
+
+Pin order
+---------
+
+scripts/compare_pin_order.py compares the two revisions' pin-order views pin
+by pin. scripts/check_pin_order.py still holds one file against the plan.
+
+.. code-block:: text
+
+   PIN ORDER COMPARE PASS: 300 pins with the same edge, order, layer and position
+
+Bad views
+---------
+
+Each check was run once on a view that we broke in the build folder. The
+timing runs took the block's figures from the clean final run at slow.
+
+=====================================  ===============================================
+Bad view                               Line printed
+=====================================  ===============================================
+Liberty, `cl_v_last` removed           FAIL final slow: the view session stopped with
+                                       exit 1 (...); cl_v_last of the layout is
+                                       missing from the Liberty view
+Liberty cut short                      ... the Liberty view does not read: STA-0164
+LEF, `tu_last` renamed `tu_final`      ... tu_last of the layout is missing from the
+                                       LEF view; tu_final of the LEF view is no pin
+                                       of the layout
+Liberty, `rd_h_data[7]` clock to       FAIL final slow: rd_out setup: view 207.6
+output 20 ps later, against a table    against block 170.8, outside the listed 20.3
+of the clean run's own ranges          to 37.8 ps: rd_h_data[7] +3.3
+GDS, label `rd_a_valid` removed        FAIL gds: pin rd_a_valid (M5) has no label
+GDS, top cell renamed                  FAIL gds: top cell cerise_rdoq_final is not
+                                       the LEF macro cerise_rdoq
+GDS cut short                          READBACK GDS FAIL: Unexpected end-of-file ...
+LEF, `tu_valid` moved 2 um east        FAIL gds: label tu_valid at (2.172, 0.096)
+                                       on M5 lies outside the LEF pin
+LEF, `tu_last` renamed                 FAIL gds: label tu_last on M7 at (3.344,
+                                       0.096) is no LEF pin
+Pin order, `tu_a[0]` and `tu_a[1]`     FAIL pin order: tu_a[0] order 6 against 7
+swapped                                (and five more lines)
+=====================================  ===============================================
+
+The shifted arc is caught only against a table of the clean run's own
+differences, which lives in the build folder and is not committed. With the
+committed table it is lost among the views' own differences. The same table
+let the clean final run pass at slow, which is the only timing run that
+passed.
+
+Not run
+-------
+
+The timing read-back of base had not finished when this record was written,
+so its table is missing here. The GDS and pin-order read-backs of base ran. The
+block figures take about four minutes a corner, the view under the top a few
+seconds.

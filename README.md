@@ -83,6 +83,10 @@ The test command, which CI runs, is
 
     make ci
 
+On a clean checkout of a5f60d6, `.ci/run`, package step included, took
+1,413 s (about 24 minutes) on the project's machine. Most of it is the two
+revisions' bench, mutant and coverage runs.
+
 It runs `signoff run signoff/cerise_rdoq.toml --only
 lock,design,bench,mutants,coverage` for the final revision (`-D
 revision=final`, on the patched copy) and for the base, the four-state check,
@@ -95,7 +99,8 @@ placed database and the floorplan check. Other targets:
 | `make stitch`, `cts`, `groute`, `route`, `eco`, `final` | scan chains, clock trees, global and detailed routing, the ECO round and the final layout with its GDS and picture |
 | `make views` | hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode and the pin-order file |
 | `make ... REVISION=final` | the same stages for the final revision under `build/final/`, from the patched copy of the RTL; its `power` stage is the base's frozen floorplan database (outline, pins, macros, taps and grid) with the final netlist read into it (`flow/frozen.tcl`) |
-| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base`, then `final`) with the project's own checks (`make backend-checks`), then `make compare-def`; `make signoff-revision REVISION=...` is one revision's half. The two detailed routes peak at about 25 GB each, so on a 48 GB machine they must not run side by side |
+| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base` and `final`) with the project's own checks (`make backend-checks`), then `make compare-def`. Once the base's frozen floorplan exists, the two revisions are built side by side on their own cores (`BASE_CPUS`, `FINAL_CPUS`), with logs in `build/signoff_base.log` and `build/signoff_final.log`. Their detailed routes peak near 27 GB each, so they take turns under a lock, each on 14 threads. `make signoff-revision REVISION=...` is one revision's half |
+| `make release` | `signoff run ... --release` on both revisions' layouts, after `make signoff` |
 | `python3 eco/make_cases.py` | regenerates the weighting cases in `eco/cases/` from the reference model |
 | `make compare-def` | compares the two routed DEFs: outline, every pin, every macro and the grid's special wires |
 | `make final-rtl` | applies the final revision's patches in `eco/` to a copy of the RTL and bench |
