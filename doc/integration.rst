@@ -135,6 +135,17 @@ own for the block's tree. The views were written with a sharp edge at the
 clock pins, and their tables do not follow the slew that the chip's driver
 gives there.
 
+The Liberty views are not yet good enough to sign off the paths across the
+block's edge. Read back under a top with the specification's budgets
+(runs/readback.rst), they give more slack than the routed block at every
+corner. write_timing_model writes nominal delays without the block's 5%
+derates, so each window reads 10 to 37 ps wider at slow. Each clock-to-output
+arc also holds only the longest path, so an output with a short and a long
+path (`tu_ready`, `rd_X_valid`, `cl_X_ready`, `ahb_hreadyout` and the scan
+outputs) reads up to 249 ps better for hold than it is. Time the paths across
+the block's edge with the netlist and SPEF views, flat, as the block's own
+sign-off does, and take the Liberty views for planning only.
+
 The clock reports (scripts/clock_report.tcl, `make clock-reports`) measure the
 insertion delay at every register and macro clock pin with extracted
 parasitics. They read the block's functional SDC, which drives each clock
