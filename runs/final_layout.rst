@@ -194,6 +194,7 @@ netlist starts 3.2 points above the base (55.3% placed against 52.1%), as the
 plan has it, and the tree and repair then added 5.9 points, where the base's
 added 5.6. A 55% start leaves 5 points below the ceiling, and the tree and
 repair of this flow take about 6. The extra hold buffers of the final tree
-(1,792 against 589) are about 0.8 points of it. The miss stays listed in
+(1,792 against 589) are not the cause: the hold repair's own table gives
++1.1% of cell area in both revisions, about 0.7 points each. The miss stays listed in
 signoff/pending with its figure. The ceiling is the project's own, not the
 specification's, and it is kept as it is.
