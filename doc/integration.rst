@@ -13,7 +13,9 @@ chip's floorplan, pins or power hookup.
 
 Every measured figure is kept in the tables under `Figures`_ at the end, with
 the run that made it: base_rebuild for the base revision and final_layout for
-the final one.
+the final one. Release 1.0 (run release_1_0, commit a0fd382) rebuilt both
+from a clean checkout and gave the same routed DEFs, byte for byte, and the
+same sign-off figures, so these are the figures of release 1.0 too.
 
 Deliverables
 ------------

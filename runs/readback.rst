@@ -173,10 +173,61 @@ committed table it is lost among the views' own differences. The same table
 let the clean final run pass at slow, which is the only timing run that
 passed.
 
+Release 1.0
+-----------
+
+The same read-backs ran on the views and sign-off reports of release_1_0
+(commit a0fd382), whose routed layouts are byte for byte those of
+base_rebuild and final_layout. `make readback-timing readback-gds` ran from
+this checkout with `BUILD_ROOT` set to the release's build folder, on one core.
+
+.. table:: Base, worst slack by group, view under the top against the routed block (ps)
+
+   =========  =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Group      Check  Slow                    Typical                 Fast
+   ---------  -----  ----------------------  ----------------------  ----------------------
+   \                 View    Block   Diff    View    Block   Diff    View    Block   Diff
+   =========  =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   tu_in      setup  306.5   286.6   +19.9   384.3   365.9   +18.4   425.1   408.2   +16.8
+   tu_in      hold   68.8    36.4    +32.4   46.7    25.6    +21.1   25.1    9.7     +15.4
+   tu_ready   setup  243.2   211.2   +32.0   329.1   309.1   +20.0   382.3   368.1   +14.2
+   tu_ready   hold   375.6   218.8   +156.8  273.6   159.5   +114.1  214.1   126.2   +87.9
+   rd_in      setup  135.5   104.2   +31.3   299.8   274.5   +25.2   390.6   369.4   +21.2
+   rd_in      hold   67.5    34.0    +33.5   40.6    20.1    +20.6   23.6    9.4     +14.1
+   rd_out     setup  236.6   201.2   +35.3   358.5   336.4   +22.0   428.8   413.6   +15.3
+   rd_out     hold   171.3   127.5   +43.8   116.6   83.1    +33.5   85.5    58.5    +27.0
+   cl_in      setup  261.1   236.9   +24.2   391.6   371.5   +20.1   461.3   444.2   +17.2
+   cl_in      hold   90.9    57.0    +33.9   47.9    26.9    +21.0   25.8    11.4    +14.4
+   cl_out     setup  238.0   202.7   +35.2   359.2   337.2   +22.0   429.3   414.0   +15.2
+   cl_out     hold   326.3   154.6   +171.7  225.6   104.7   +120.9  166.4   77.1    +89.3
+   ahb_in     setup  420.7   395.2   +25.5   593.0   572.2   +20.7   685.6   668.2   +17.4
+   ahb_in     hold   48.6    29.7    +18.9   32.7    22.2    +10.5   20.6    13.6    +7.0
+   ahb_out    setup  631.5   619.9   +11.7   729.3   724.9   +4.4    786.0   784.7   +1.3
+   ahb_out    hold   169.7   125.4   +44.3   118.4   84.8    +33.6   87.6    61.2    +26.4
+   scan_in    setup  324.3   301.5   +22.8   440.8   421.6   +19.2   503.3   486.4   +16.9
+   scan_in    hold   62.3    35.8    +26.5   41.5    23.4    +18.1   25.1    12.2    +12.9
+   scan_out   setup  359.2   330.1   +29.1   432.5   413.9   +18.6   477.3   464.4   +13.0
+   scan_out   hold   145.0   96.0    +49.0   97.5    61.5    +36.1   70.1    42.1    +28.0
+   resets     setup  1192.1  973.8   +218.4  1179.5  1013.3  +166.3  1172.3  1036.1  +136.2
+   =========  =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+.. code-block:: text
+
+   READBACK TIMING FAIL base: 58 problems
+   READBACK GDS PASS: top cell cerise_rdoq, outline 237.168 x 110.16 um at the origin, 302 LEF pins (2 supplies) with 302 labels, each on the pin's layer inside its shape (database unit 0.00025 um)
+
+The base shows the same two causes as the final: every group is 10 to 35 ps
+optimistic at slow, and output hold most of all where an output has a short
+and a long path (`tu_ready` +156.8 ps, `cl_out` +171.7 ps). The block side
+matched the sign-off report at every corner (mean arrivals, recovery, output
+setup and output hold).
+
+The final's read-backs on the release's views had not ended when this record was committed.
+
 Not run
 -------
 
-The timing read-back of base had not finished when this record was written,
-so its table is missing here. The GDS and pin-order read-backs of base ran. The
-block figures take about four minutes a corner, the view under the top a few
-seconds.
+On the views of base_rebuild the timing read-back of base had not finished
+when the first part of this record was written, and it was not run again
+there; its table above comes from release_1_0. The block figures take about
+four minutes a corner, the view under the top a few seconds.

@@ -28,6 +28,10 @@ cells without taps. Each run that decided something has its own record beside th
    `final_layout`_    final, bf9d23f    tree      0.0          0            +411.7        +10.0                      69,940 10,487
    `final_layout`_    final, bf9d23f    groute    −2.7         −13          +394.6        +9.6          0            70,499 10,534
    `final_layout`_    final, bf9d23f    routed    +9.1         0            +404.7        +6.0          0        0   70,499 10,534
+   `release_1_0`_     a0fd382           groute    −5.5         −11          +403.0        +10.0         0            65,868 9,936
+   `release_1_0`_     a0fd382           routed    +20.4        0            +395.3        +6.2          0        0   65,868 9,936
+   `release_1_0`_     final, a0fd382    groute    −2.7         −13          +394.6        +9.6          0            70,499 10,534
+   `release_1_0`_     final, a0fd382    routed    +9.1         0            +404.7        +6.0          0        0   70,499 10,534
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
@@ -37,3 +41,4 @@ cells without taps. Each run that decided something has its own record beside th
 .. _first_signoff: first_signoff.rst
 .. _base_rebuild: base_rebuild.rst
 .. _final_layout: final_layout.rst
+.. _release_1_0: release_1_0.rst
