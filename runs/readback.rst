@@ -222,7 +222,16 @@ and a long path (`tu_ready` +156.8 ps, `cl_out` +171.7 ps). The block side
 matched the sign-off report at every corner (mean arrivals, recovery, output
 setup and output hold).
 
-The final's read-backs on the release's views had not ended when this record was committed.
+The final's read-backs on the release's views gave the figures of the final
+table above to the tenth of a picosecond, except that the resets now fall under
+their listed cause, and the pin-order views of the two revisions are
+identical.
+
+.. code-block:: text
+
+   READBACK TIMING FAIL final: 58 problems
+   READBACK GDS PASS: top cell cerise_rdoq, outline 237.168 x 110.16 um at the origin, 302 LEF pins (2 supplies) with 302 labels, each on the pin's layer inside its shape (database unit 0.00025 um)
+   PIN ORDER COMPARE PASS: 300 pins with the same edge, order, layer and position
 
 Not run
 -------

@@ -75,8 +75,10 @@ had ended.
 
    SIGNOFF PASS cerise_rdoq-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The base's release run passed every bar, the record included, with nothing
-open. The final's release run had not ended when this record was committed.
+   SIGNOFF PASS cerise_rdoq-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both release runs passed every bar, the record included, with nothing open.
+The final's took 16 minutes on all cores.
 
 The project's own checks
 ------------------------
@@ -107,9 +109,18 @@ a0fd382 has no read-back of the views. The scripts of 427a5e6
 (flow/readback.mk) were run on this run's views and sign-off reports,
 pinned to one core, with `BUILD_ROOT` set to the release's build folder.
 
-The base's timing read-back failed with 58 problems and its GDS read-back
-passed (runs/readback.rst). The final's read-backs had not ended when this
-record was committed.
+.. code-block:: text
+
+   READBACK TIMING FAIL base: 58 problems
+   READBACK GDS PASS: top cell cerise_rdoq, outline 237.168 x 110.16 um at the origin, 302 LEF pins (2 supplies) with 302 labels, each on the pin's layer inside its shape (database unit 0.00025 um)
+   READBACK TIMING FAIL final: 58 problems
+   READBACK GDS PASS: (the same line for the final)
+   PIN ORDER COMPARE PASS: 300 pins with the same edge, order, layer and position
+
+The timing read-back fails in both revisions because the Liberty views are
+optimistic at the block's edge, by 10 to 37 ps at slow in every group and up
+to 248.9 ps on output hold (`rd_d_valid` in the final). runs/readback.rst
+gives the tables and the causes, and signoff/pending lists the miss.
 
 What was not run
 ----------------

@@ -26,8 +26,8 @@ every corner: the base with 28 checks passed, and the final with 29, among them
 the `[frozen]` check of its pins, pin order and outline against the base's
 frozen floorplan database and the goals of the drop. The DEF comparison found
 every pin, macro and grid wire of the two routed layouts identical.
-`signoff run --release` gave SIGNOFF PASS for the base, with nothing open; the
-final revision's release run had not ended when this was written.
+`signoff run --release` then passed every release bar in both revisions, with
+nothing open (base 29 checks, final 30, the record compared in each).
 
 Release 1.0 is not signed off all the same. The project counts a design as
 signed off when one `make signoff` gives SIGNOFF PASS for both revisions and
@@ -103,9 +103,10 @@ The test command, which CI runs, is
 
     make ci
 
-On a clean checkout of a5f60d6, `.ci/run`, package step included, took
-1,413 s (about 24 minutes) on the project's machine. Most of it is the two
-revisions' bench, mutant and coverage runs.
+On a clean checkout of d206606, `.ci/run`, package step included, took
+1,878 s (about 31 minutes) on seven cores of the project's machine, beside
+other runs, and on a5f60d6 1,413 s. Most of it is the two revisions' bench,
+mutant and coverage runs.
 
 It runs `signoff run signoff/cerise_rdoq.toml --only
 lock,design,bench,mutants,coverage` for the final revision (`-D
