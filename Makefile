@@ -38,7 +38,8 @@ define run
 endef
 
 .PHONY: all synth floorplan power scan place check-floorplan early function power-sources \
-  check-power-sources picture signoff signoff-revision release release-revision compare-def ci clean FORCE
+  check-power-sources picture signoff signoff-revision release release-revision compare-def check-base-def ci \
+  clean FORCE
 all: place
 
 # Synthesis
@@ -147,7 +148,8 @@ signoff:
 	  grep -E '^(SIGNOFF|PASS|FAIL) |: [0-9]+ passed|^check_floorplan|^PORT SKEW|^READBACK|^make.*Error' \
 	    $(BUILD_ROOT)/signoff_$$revision.log || true; done; \
 	$(MAKE) --no-print-directory compare-def || status=1; \
-	$(MAKE) --no-print-directory compare-pins || status=1; exit $$status
+	$(MAKE) --no-print-directory compare-pins || status=1; \
+	$(MAKE) --no-print-directory check-base-def || status=1; exit $$status
 
 signoff-revision: $(REVISION_FILES) final views clock-reports
 	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(REVISION)/full || status=1; \
@@ -164,6 +166,16 @@ release-revision: $(REVISION_FILES)
 # Pins, macros and the grid of the final revision against the base
 compare-def:
 	python3 scripts/compare_def.py $(BUILD_ROOT)/base/final/$(DESIGN).def $(BUILD_ROOT)/final/final/$(DESIGN).def
+
+# The base is the frozen design, so its routed DEF must stay release 1.0's, byte for byte
+BASE_DEF_SHA256 = runs/release_1_0_def.sha256
+check-base-def:
+	@expected=$$(awk '$$2 == "base/final/$(DESIGN).def" {print $$1}' $(BASE_DEF_SHA256)); \
+	actual=$$({ sha256sum < $(BUILD_ROOT)/base/final/$(DESIGN).def || true; } | cut -d " " -f 1); \
+	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then \
+	  echo "BASE DEF PASS: SHA-256 of $(BUILD_ROOT)/base/final/$(DESIGN).def is release 1.0's"; \
+	else echo "BASE DEF FAIL: SHA-256 of $(BUILD_ROOT)/base/final/$(DESIGN).def is '$$actual', release 1.0's is '$$expected'"; \
+	  exit 1; fi
 
 # Continuous integration: every step runs, and the flow's checks only once the placed database exists
 ci:
