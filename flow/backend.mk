@@ -5,6 +5,21 @@
 export CTS_BUFFERS = x12f
 export CTS_MAX_SLEW = 60
 export CTS_BUFFER_DISTANCE = 40
+export CTS_LEAF_BUFFER =
+export CTS_MACRO_BUFFER =
+export CTS_DUMMY_LOADS = 1
+export CTS_SMALL_TREE_BUFFER =
+export CTS_SMALL_TREE_SINKS = 0
+# The final revision's trees take no dummy loads, and a buffer with at most eight registers below it takes
+# BUFx4f. That saved 321 um2 after the tree stage (runs/final_recovery.rst) with skew and clock slew
+# no worse. The base keeps the trees that it was released with.
+ifeq ($(REVISION),final)
+CTS_LEAF_BUFFER = x12f
+CTS_MACRO_BUFFER = x12f
+CTS_DUMMY_LOADS = 0
+CTS_SMALL_TREE_BUFFER = x4f
+CTS_SMALL_TREE_SINKS = 8
+endif
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 10
 
@@ -42,7 +57,8 @@ $(B)/stitch/chains.txt: $(B)/stitch/$(DESIGN).odb
 cts: $(B)/cts/$(DESIGN).odb
 $(B)/cts/inputs.sha256: $(B)/stitch/$(DESIGN).odb flow/cts.tcl flow/report.tcl $(BACKEND_TCL) FORCE
 	$(call stamp,$(SYNTH_VT) $(CLOCK_WIRE_LAYER) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CTS_BUFFERS) \
-	  $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FLOW_THREADS))
+	  $(CTS_MAX_SLEW) $(CTS_BUFFER_DISTANCE) $(CTS_LEAF_BUFFER) $(CTS_MACRO_BUFFER) $(CTS_DUMMY_LOADS) \
+	  $(CTS_SMALL_TREE_BUFFER) $(CTS_SMALL_TREE_SINKS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(FLOW_THREADS))
 $(B)/cts/$(DESIGN).odb: $(B)/cts/inputs.sha256
 	$(call run,$(OPENROAD) flow/cts.tcl)
 

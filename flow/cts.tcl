@@ -30,8 +30,45 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 configure_cts_characterization -max_slew $::env(CTS_MAX_SLEW)
 set buffers [lmap size $::env(CTS_BUFFERS) {string cat BUF$size _ASAP7_75t_$first_tag}]
+set options {}
+if {$::env(CTS_LEAF_BUFFER) ne ""} {
+  lappend options -sink_clustering_buffer BUF$::env(CTS_LEAF_BUFFER)_ASAP7_75t_$first_tag
+}
+if {!$::env(CTS_DUMMY_LOADS)} {
+  lappend options -dont_use_dummy_load
+}
 clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -sink_clustering_enable \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -repair_clock_nets
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -repair_clock_nets {*}$options
+
+# Small trees
+# The tree builder gives every clock gate an H-tree of its characterization buffer, so a gate of seven
+# registers gets three of the strongest buffers. A buffer with few registers below it takes a smaller
+# size instead, which saves their area and keeps their arrival within a few picoseconds.
+proc registers_below {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      incr count [registers_below [[$inst findITerm Y] getNet]]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+if {$::env(CTS_SMALL_TREE_BUFFER) ne ""} {
+  set small [[ord::get_db] findMaster BUF$::env(CTS_SMALL_TREE_BUFFER)_ASAP7_75t_$first_tag]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {[registers_below [[$inst findITerm Y] getNet]] <= $::env(CTS_SMALL_TREE_SINKS)} {
+      $inst swapMaster $small
+      incr resized
+    }
+  }
+  puts "CTS: $resized clock buffers with at most $::env(CTS_SMALL_TREE_SINKS) registers below take [$small getName]"
+}
 
 # Macros on the register tree
 # Each macro pair gets a clock buffer of its own at the top of the channel between its macros, next to
@@ -83,6 +120,9 @@ dict for {lane entries} $pairs {
     error "no leaf buffer of $clock near the macros of lane $lane"
   }
   set master [$best getMaster]
+  if {$::env(CTS_MACRO_BUFFER) ne ""} {
+    set master [[ord::get_db] findMaster BUF$::env(CTS_MACRO_BUFFER)_ASAP7_75t_$first_tag]
+  }
   set buffer [odb::dbInst_create $block $master clkbuf_macro_$lane]
   set net [odb::dbNet_create $block clknet_macro_$lane]
   $net setSigType CLOCK
