@@ -151,7 +151,10 @@ signoff:
 	$(MAKE) --no-print-directory compare-pins || status=1; \
 	$(MAKE) --no-print-directory check-base-def || status=1; exit $$status
 
-signoff-revision: $(REVISION_FILES) final views clock-reports
+# The views and clock reports are one-thread timing sessions of a few minutes each, so they run three at a time.
+VIEW_JOBS ?= 3
+signoff-revision: $(REVISION_FILES) final
+	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) views clock-reports
 	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(REVISION)/full || status=1; \
 	  $(MAKE) --no-print-directory -k backend-checks readback-timing readback-gds || status=1; exit $$status
 

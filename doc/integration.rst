@@ -31,9 +31,9 @@ the final's to build/final/views/.
    ============== ======================================== ==================================================
    GDS            ``cerise_rdoq.gds``                      routed layout, with the SRAM macros as empty cells
    LEF abstract   ``cerise_rdoq.lef``                      outline, signal pins, M9 power pins, obstructions
-   Liberty        ``cerise_rdoq_slow.lib``,                timing model at the slow, typical and fast corners
-                  ``cerise_rdoq_typical.lib``,
-                  ``cerise_rdoq_fast.lib``
+   Liberty        ``cerise_rdoq_CORNER_early.lib``,        an early and a late timing view for each of the
+                  ``cerise_rdoq_CORNER_late.lib``,         slow, typical and fast corners, read as a pair
+                  CORNER = slow, typical, fast
    Netlist        ``cerise_rdoq.v``                        routed netlist, without taps and fillers
    SPEF           ``cerise_rdoq_slow.spef``,               parasitics of the routed layout
                   ``cerise_rdoq_typical.spef``,
@@ -42,6 +42,9 @@ the final's to build/final/views/.
                   ``cerise_rdoq_shift.sdc``                the routed layout
    Pin order      ``cerise_rdoq_pins.txt``                 each signal pin's edge, place along it, layer and
                                                            center
+   Scan chains    ``cerise_rdoq_scan.txt``                 each chain's ports, clock, length and flops in
+                                                           shift order with their polarities, and the shift
+                                                           protocol
    ============== ======================================== ==================================================
 
 .. table:: Make targets
@@ -57,11 +60,14 @@ the final's to build/final/views/.
    `make signoff`                         both revisions to their views, the whole sign-off of each with the
                                           project's own checks, and the DEF comparison
    `make compare-def`                     the DEF comparison of the two routed layouts
+   `make check-scan-view`                 the scan view against the chains traced in the routed netlist (add
+                                          ``REVISION=final`` for the final revision)
    ====================================== ==========================================================================
 
-The Liberty views are written one corner to a session, from the extracted
-parasitics and the functional constraints without the driving cell on the
-clock ports. ASAP7 has one set of extraction rules, so the three SPEF files
+The Liberty views are written by flow/liberty.tcl, one corner to a session,
+from the routed layout's own timing with its extracted parasitics, the
+functional constraints and their derates (see `Timing with the Liberty
+views`_). ASAP7 has one set of extraction rules, so the three SPEF files
 hold the same extraction. The SDC views state each port delay against a
 register inside the block (see `Clocks and port budgets`_), so they serve
 timing with the netlist and SPEF, not with the Liberty view.
@@ -133,20 +139,81 @@ The Liberty views already include that insertion delay. Their arcs run from
 the clock pin, so every setup, hold and clock-to-output value contains the
 block's tree, and the pins `clk` and `hclk` carry it as `min_clock_tree_path`
 and `max_clock_tree_path`. Timing with the views must not add a latency of its
-own for the block's tree. The views were written with a sharp edge at the
-clock pins, and their tables do not follow the slew that the chip's driver
-gives there.
+own for the block's tree.
 
-The Liberty views are not yet good enough to sign off the paths across the
-block's edge. Read back under a top with the specification's budgets
-(runs/readback.rst), they give more slack than the routed block at every
-corner. write_timing_model writes nominal delays without the block's 5%
-derates, so each window reads 10 to 37 ps wider at slow. Each clock-to-output
-arc also holds only the longest path, so an output with a short and a long
-path (`tu_ready`, `rd_X_valid`, `cl_X_ready`, `ahb_hreadyout` and the scan
-outputs) reads up to 249 ps better for hold than it is. Time the paths across
-the block's edge with the netlist and SPEF views, flat, as the block's own
-sign-off does, and take the Liberty views for planning only.
+Timing with the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner has a pair of views of the same cell. The late view holds the
+latest windows: the input setup constraints and each output's latest
+clock-to-output delay. The early view holds the earliest: the input hold
+constraints and each output's earliest clock-to-output delay over all its
+paths. For `tu_ready` in the final revision at slow, with 80 ps at the clock
+pin and 3 fF of load, the early view gives 475 ps (the path from
+`u_input.ready_reg`) and the late view 763 ps (the path from the reset
+synchronizer). The chip reads the early view for
+its min analysis and the late view for its max analysis, at the same corner:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -min cerise_rdoq_slow_early.lib
+   read_liberty -corner slow -max cerise_rdoq_slow_late.lib
+
+or, with scenes, ``define_scene slow -mode func -liberty_min {... cerise_rdoq_slow_early.lib}
+-liberty_max {... cerise_rdoq_slow_late.lib}``, with the chip's own cell
+libraries of the corner in both lists. Each file is a complete cell, with
+every pin, the clock pins and the same arcs, so either also reads alone. Its
+check arcs are the same in both files, setup from the late data path against
+the early capture clock and hold from the early data path against the late
+one, as sign-off takes them. The files differ only in the clock-to-output
+delays and output transitions, so a tool that reads one file for both
+analyses gets the late view's delays for hold, which are too late.
+
+The views were written with the block's 5% derates, early and late. The
+chip's own derates must therefore stay off the block's cell:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */cerise_rdoq]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells */cerise_rdoq]
+
+They hold no clock uncertainty. The chip's `set_clock_uncertainty` applies at
+the block's pins as at its own registers.
+
+The check tables run over the slew at the clock pin (20 to 120 ps) and at the
+data pin (5 to 160 ps), and the clock-to-output tables over the clock pin's
+slew and the load on the output (1 to 64 fF). Outside these ranges a timer
+extrapolates. An input's capacitance is that of the whole net behind the pin
+inside the block. An output's is 0, because its tables take only the load
+outside the pin.
+
+The clock ports need a word of warning. In the block, `clk` runs about 60 um
+from its pin to the root of the lane trees on a net of 12.4 fF, and the port
+registers' tree starts near the pin. At slow, the BUFx4 that the functional
+constraints put on the pin reaches the first buffer of that tree 24.6 ps
+after its input edge through the RC of the net. The same cell into the pin's
+16.9 fF taken as one load, as a chip's timer takes it, followed by a bare
+slew from the pin to that buffer, gives 31.7 ps. The views are therefore taken
+with that BUFx4 in place, less its delay into the pin's capacitance, so a chip
+whose clock driver at the pin is a BUFx4 or alike gets the block's own timing.
+A much stronger or weaker driver moves the port registers' clock by part of
+those 7 ps, in either direction.
+
+`rst_n` and `hresetn` carry a recovery arc against their own clock. Its value
+is the delay from the pin to the synchronizers, with their recovery time, and
+it holds no clock latency, because the block's bound on the reset wires
+(`set_max_delay 1122 -ignore_clock_latency`) ignores it. A chip that bounds
+its reset wires the same way gets the block's slack. A chip that times the
+resets as clocked paths gets a result that is pessimistic by the block's
+insertion delay. The resets have no hold arc, because their release is
+retimed inside. `scan_en` and `scan_mode` have no arcs, because the
+functional mode holds them at 0, and the scan ports are timed in that mode as
+any other port. The `ahb_hrdata` bits that the block ties off have no arcs.
+
+Read back under a top with the specification's budgets (runs/readback.rst),
+the pairs of release 1.0's layouts gave every port group's worst slack
+within 1.7 ps of the routed block's, and every port's within 1.8 ps, at every
+corner in both revisions.
 
 The clock reports (scripts/clock_report.tcl, `make clock-reports`) measure the
 insertion delay at every register and macro clock pin with extracted
@@ -213,6 +280,60 @@ chip's own grid and bumps up to the block's M9 straps adds to the block's, so
 the chip's budget must cover both. The block's figures are estimates (see
 `Estimates`_).
 
+IR drop at the macros' estimated power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's 3 mW a macro is the sign-off's `power.macro_mw` setting
+for `fakeram_256x64`, and the sign-off adds it to the power that the macro's
+typical Liberty view gives on the workload. That view gives 2.53 mW a macro
+(2.40 mW internal, 0.13 mW leakage), so each macro draws 5.53 mW in the IR
+analysis and the eight together draw 44.2 mW. This is the macro figure of the
+power report. The drop at the 44.2 mW estimate is therefore the drop that
+release 1.0 signed off, and no other configuration is needed for it.
+The macro's current rests on that typical view and on an abstract with no
+layout, so every figure here is an estimate.
+
+.. table:: Static IR drop at the typical corner, 0.7 V supply, each macro at 2.53 mW from Liberty plus the specification's 3 mW (estimates)
+
+   =================== ========================= ==============================================
+   Figure              Base                      Final
+   =================== ========================= ==============================================
+   power of the macros 44.2 mW                   44.2 mW
+   VDD drop            0.64% (4.49 mV)           0.80% (5.63 mV)
+   VDD worst node      `clkbuf_leaf_43_clk`      `delaybuf_25_clk`
+   VSS drop            0.68% (4.79 mV)           0.79% (5.52 mV)
+   VSS worst node      `u_bank_a.u_ram1.u_macro` `clkbuf_0_u_lane_h.u_traceback.control_clock`
+   =================== ========================= ==============================================
+
+The figures come from the whole sign-off of each revision in release 1.0
+(run release_1_0), and its `--release` runs gave the same. The power and ir
+checks alone were run again on release 1.0's routed layouts, from a clone of
+this repository whose build/ was the release's build, and gave the same
+figures and voltage maps. The final revision's run took 16 minutes on one
+core, and the base's 15 minutes. From the project's root, with build/ holding
+the routed layouts, these lines repeat it:
+
+.. code-block:: text
+
+   signoff run signoff/cerise_rdoq.toml -D revision=final -j 1 --only power,ir --out build/signoff/ir_final
+   signoff run signoff/cerise_rdoq.toml -D revision=base -j 1 --only power,ir --out build/signoff/ir_base
+
+A drop with each macro drawing 3 mW in all (24 mW for the eight) was not
+computed. The sign-off only adds `power.macro_mw` to the Liberty view's
+power, and a configuration that includes the locked limits cannot give the
+macro any other figure. A trial configuration that included
+signoff/cerise_rdoq.toml and set the macro to 5.53 mW was refused by
+`signoff validate` and by `signoff run` with this line, so it was not kept.
+
+.. code-block:: text
+
+   SIGNOFF ERROR: signoff/macro_power_estimate.toml: power.macro_mw.fakeram_256x64 is already set, to another value, by an included file
+
+The grid is a network of resistors fed from ideal supplies at the feed
+points, so a smaller current at any instance never raises the drop at any
+node. A drop with 3 mW macros would therefore be at most the figures above,
+which are the ones to plan with.
+
 Test
 ----
 
@@ -250,9 +371,33 @@ The shift-mode constraints assume this. Only shift has constraints of its own
 covered by neither mode.
 
 The kit's scan flop has only an inverted output, so every flop of a chain
-inverts the data that it passes on. The stitch stage writes each chain's flops
-in shift order to build/REVISION/stitch/chains.txt, which is not among the
-views. The chain lengths differ between the revisions (see `Figures`_).
+inverts the data that it passes on. The chain lengths differ between the
+revisions (see `Figures`_).
+
+The scan view ``cerise_rdoq_scan.txt`` is a plain table for ATPG. It gives
+the shift protocol (the levels above, each shift clock with the chains on it,
+and no lockups, because no chain mixes clocks), a table of the chains, and for
+each chain its flops in shift order under their instance names in the
+routed netlist ``cerise_rdoq.v``. Position 1 is the flop whose scan input
+comes from `scan_in[k]`. `load` is the number of inversions, modulo 2, from
+the `scan_in` bit to the value that the flop holds, and `unload` those from
+that value to `scan_out`:
+
+.. code-block:: text
+
+   chain  scan_in       scan_out       clock   flops  inversions
+   0      scan_in[0]    scan_out[0]    clk       616         616
+
+   chain 0
+   position load unload  instance
+          1    0      0  u_lane_d.u_traceback.path[159]_reg
+          2    1      1  u_lane_d.u_traceback.path[165]_reg
+
+The stitch stage's chain list (build/REVISION/stitch/chains.txt) is its
+source. `make check-scan-view` traces every chain through the routed netlist
+from its `scan_in` port to its `scan_out` port, through buffers and inverters
+only, and fails on any difference from the view in order, length, ports,
+polarity or clock.
 
 The final revision in place of the base
 ---------------------------------------
@@ -307,7 +452,7 @@ every corner with that view and with derates of 10%, early and late, twice the
 cells' 5%. Figures that rest on it are estimates:
 
 * the slack of paths inside the block that start or end at a macro
-* the IR drop, in which each macro draws the specification's 3 mW
+* the IR drop, in which each macro draws its Liberty power (2.53 mW) plus the specification's 3 mW
 * the power, of which the macros are the largest share
 
 No port arc of the Liberty views passes through a macro, because every port is
@@ -320,8 +465,9 @@ Figures
 Every figure below comes from the named run: base_rebuild for the base
 revision and final_layout for the final one. The clock figures are from the
 clock reports of those runs' routed layouts
-(build/REVISION/final/clock_CORNER.txt), the Liberty figures from their views,
-and the rest from the whole `signoff run` of each layout (with its bench) and
+(build/REVISION/final/clock_CORNER.txt), the Liberty figures from the views
+that flow/liberty.tcl wrote from release 1.0's routed layouts (byte for byte
+those of both runs), and the rest from the whole `signoff run` of each layout (with its bench) and
 from the project's own checks on it.
 
 .. table:: Clock insertion delay with the BUFx4 driver at the port, rising edge in ps (base from base_rebuild, final from final_layout)
@@ -340,17 +486,17 @@ from the project's own checks on it.
    `hclk` registers fast    100.0    103.4     111.4    102.1     105.7      109.1
    ====== ========= ======= ======== ========= ======== ========= ========== =========
 
-.. table:: Clock tree path of the Liberty views from the pin, rising edge in ps (base from base_rebuild, final from final_layout)
+.. table:: Clock tree path of the Liberty views from the pin to the earliest and latest sink, SRAMs included, rising edge at a pin slew of 80 ps, in ps
 
    ====== ======= ======== ======== ========= =========
    Clock  Corner  Base min Base max Final min Final max
    ====== ======= ======== ======== ========= =========
-   `clk`  slow    228.6    340.6    229.7     349.8
-   `clk`  typical 173.8    261.4    173.6     270.0
-   `clk`  fast    142.8    216.9    141.9     226.0
-   `hclk` slow    134.1    162.5    136.1     162.6
-   `hclk` typical 104.1    124.2    105.9     122.9
-   `hclk` fast    85.6     102.3    88.5      100.6
+   `clk`  slow    221.0    367.5    220.7     376.2
+   `clk`  typical 166.6    280.0    165.5     288.1
+   `clk`  fast    136.1    230.7    134.6     239.5
+   `hclk` slow    133.1    176.2    134.2     174.9
+   `hclk` typical 100.1    132.7    102.2     130.5
+   `hclk` fast    81.6     108.2    83.8      105.7
    ====== ======= ======== ======== ========= =========
 
 .. table:: Port registers farthest from the mean arrival (ps, window 56.1 on `clk` and 100 on `hclk`)

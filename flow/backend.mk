@@ -42,7 +42,7 @@ GDS_CELLS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_2
 BACKEND_TCL = flow/corners.tcl flow/setup.tcl flow/platform.tcl $(wildcard constraints/*.sdc)
 
 .PHONY: stitch cts groute route eco final views backend clock-reports scan-shift check-slvt check-final-floorplan \
-  check-port-skew check-pin-order backend-checks
+  check-port-skew check-pin-order check-scan-view backend-checks
 
 # Scan chains, port buffers and the scan enable tree
 stitch: $(B)/stitch/$(DESIGN).odb
@@ -101,15 +101,20 @@ $(B)/final/$(DESIGN).gds: $(B)/final/$(DESIGN).def flow/gds.py
 runs/$(DESIGN)_$(REVISION)_routed.png: $(B)/final/$(DESIGN).gds flow/picture_routed.py
 	$(RUN) $(PYTHON_EXE) flow/picture_routed.py --gds $< --png $@
 
-# Hand-off views: Liberty a corner and SDC a mode, each in a session of its own
-VIEWS = $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib $(B)/views/$(DESIGN)_$(corner).spef) \
+# Hand-off views: the Liberty pair of a corner and the SDC of a mode, each in a session of its own
+VIEWS = $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner)_early.lib $(B)/views/$(DESIGN)_$(corner)_late.lib \
+    $(B)/views/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(B)/views/$(DESIGN)_$(mode).sdc) \
-  $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN)_pins.txt $(B)/views/$(DESIGN).gds
+  $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN)_pins.txt $(B)/views/$(DESIGN)_scan.txt \
+  $(B)/views/$(DESIGN).gds
 views: $(VIEWS)
-$(B)/views/$(DESIGN)_%.lib: $(B)/final/$(DESIGN).odb flow/views.tcl
+# Both views of a corner come from one session.
+$(B)/views/$(DESIGN)_%_early.lib $(B)/views/$(DESIGN)_%_late.lib: $(B)/final/$(DESIGN).odb $(B)/final/$(DESIGN).spef \
+  flow/liberty.tcl $(BACKEND_TCL)
 	@mkdir -p $(@D)
-	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(@D)/liberty_$*.log 2>&1 \
+	VIEW_CORNER=$* $(OPENROAD) flow/liberty.tcl > $(@D)/liberty_$*.log 2>&1 \
 	  || { tail -n 40 $(@D)/liberty_$*.log; exit 1; }
+	@tail -n 1 $(@D)/liberty_$*.log
 $(B)/views/$(DESIGN)_%.sdc: $(B)/final/$(DESIGN).odb flow/views.tcl constraints/cerise_rdoq_%.sdc
 	@mkdir -p $(@D)
 	VIEW=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(@D)/sdc_$*.log 2>&1 \
@@ -124,6 +129,10 @@ $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN)_pins.txt &:
 	  || { tail -n 40 $(@D)/abstract.log; exit 1; }
 $(B)/views/$(DESIGN).gds: $(B)/final/$(DESIGN).gds
 	cp $< $@
+# Scan chains in shift order with their clocks, polarities and the shift protocol
+$(B)/views/$(DESIGN)_scan.txt: $(B)/stitch/chains.txt constraints/cerise_rdoq_shift.sdc scripts/scan_view.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_view.py --chains $< --sdc constraints/cerise_rdoq_shift.sdc --revision $(REVISION) --out $@
 
 backend: views
 
@@ -161,4 +170,7 @@ check-port-skew: $(B)/final/$(DESIGN).odb
 check-pin-order: $(B)/views/$(DESIGN)_pins.txt
 	python3 scripts/check_pin_order.py $<
 
-backend-checks: scan-shift check-slvt check-final-floorplan check-port-skew check-pin-order
+check-scan-view: $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN)_scan.txt
+	python3 scripts/check_scan_view.py --netlist $< --view $(B)/views/$(DESIGN)_scan.txt
+
+backend-checks: scan-shift check-slvt check-final-floorplan check-port-skew check-pin-order check-scan-view

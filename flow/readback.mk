@@ -12,7 +12,7 @@ READBACK_FLAGS ?=
 
 .PHONY: readback readback-timing readback-gds compare-pins
 
-# Port timing of the Liberty and LEF views under a generated top, against the routed layout
+# Port timing of the Liberty pair and the LEF view under a generated top, against the routed layout
 readback-timing:
 	@mkdir -p $(READBACK_OUT)
 	$(RUN) python3 scripts/readback_timing.py --revision $(REVISION) --views $(READBACK_VIEWS) \

@@ -240,3 +240,193 @@ On the views of base_rebuild the timing read-back of base had not finished
 when the first part of this record was written, and it was not run again
 there; its table above comes from release_1_0. The block figures take about
 four minutes a corner, the view under the top a few seconds.
+
+Early and late Liberty views
+----------------------------
+
+The Liberty views now come from flow/liberty.tcl, which writes an early and a
+late view of each corner from the routed layout's own timing, and the timing
+read-back reads them as a chip reads such a pair: the early view with
+`read_liberty -min`, the late one with `-max`, at the same corner. The top
+keeps the functional SDC's derates for its own cells and sets the block's
+cell to 1.0, because the views already hold the block's derates. We ran it on
+the routed layouts of release_1_0 (commit a0fd382's, byte for byte those of
+base_rebuild and final_layout), from this checkout. The build folder was one
+of our own whose base/ and final/ linked final/ and stitch/ to the release's,
+and `make views` ran there with `-o` on the routed database, the stitch
+database and the final GDS, so that make took the layouts as built. A first
+`make views` of base without `-o` on the GDS wrote base's final GDS again,
+through the link, into the release's folder, from the same DEF. It differed
+from the release's own copy (base/views/cerise_rdoq.gds) only in the GDS
+timestamps, and that copy was put back in its place. `make readback-timing`
+took the sign-off reports of release_1_0 (`SIGNOFF_OUT`).
+Every openroad session had one thread, on four cores.
+
+A first version measured every arc from a bare slew at the clock pins. At slow
+in final it put every port group but the resets 4.3 to 7.3 ps off the
+block, always as if the clock reached the port registers later at the top:
+
+.. code-block:: text
+
+   FAIL final slow: tu_in setup: view 277.3 against block 270.1, largest port difference 7.2 ps at tu_valid
+   FAIL final slow: tu_ready hold: view 207.0 against block 199.8, largest port difference 7.3 ps at tu_ready
+   FAIL final slow: ahb_out setup: view 632.1 against block 638.3, largest port difference 6.1 ps at ahb_hrdata[25]
+   READBACK TIMING FAIL final: 19 problems
+
+At the top the SDC's BUFx4 on `clk` drives the pin's 16.9 fF as one load and
+arrives at the pin 29.5 ps after its input (early), and the bare slew then
+needs 2.2 ps more to `delaybuf_135_clk/A`, the first buffer of the port
+registers' tree. In the block the same cell drives the RC of the port net,
+which reaches 12.4 fF of wire out to the lane trees, and gets to
+`delaybuf_135_clk/A` at 24.6 ps. The generator now also times the block with
+that driver on the clock ports, subtracts the driver's delay into the pin's
+capacitance (from a probe port and load of its own in the same session), and
+moves each arc's table by the difference at the slew that the driver gives
+the pin. The bare-slew sweep still gives how each arc follows the clock pin's
+slew.
+
+With that, both revisions pass at every corner. Worst slack by group, the
+pair under the top against the routed block (ps, `make readback-timing`):
+
+.. table:: Base, worst slack by group, early and late views under the top against the routed block (ps)
+
+   =========  =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Group      Check  Slow                    Typical                 Fast
+   ---------  -----  ----------------------  ----------------------  ----------------------
+   \                 View    Block   Diff    View    Block   Diff    View    Block   Diff
+   =========  =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   tu_in      setup  286.5   286.6   -0.1    365.8   365.9   -0.1    408.2   408.2   -0.1
+   tu_in      hold   37.1    36.4    +0.7    26.7    25.6    +1.0    10.4    9.7     +0.6
+   tu_ready   setup  211.2   211.2   +0.0    309.1   309.1   +0.0    368.1   368.1   +0.0
+   tu_ready   hold   218.8   218.8   -0.0    159.5   159.5   -0.0    126.2   126.2   -0.0
+   rd_in      setup  104.0   104.2   -0.2    274.4   274.5   -0.1    369.3   369.4   -0.1
+   rd_in      hold   34.8    34.0    +0.8    20.6    20.1    +0.5    9.7     9.4     +0.3
+   rd_out     setup  201.2   201.2   +0.0    336.4   336.4   +0.0    413.6   413.6   +0.0
+   rd_out     hold   127.5   127.5   -0.0    83.1    83.1    -0.0    58.5    58.5    -0.0
+   cl_in      setup  236.7   236.9   -0.2    371.4   371.5   -0.1    444.1   444.2   -0.1
+   cl_in      hold   58.8    57.0    +1.7    27.8    26.9    +0.9    12.0    11.4    +0.6
+   cl_out     setup  202.7   202.7   +0.0    337.2   337.2   +0.0    414.0   414.0   +0.0
+   cl_out     hold   154.5   154.6   -0.0    104.7   104.7   -0.0    77.1    77.1    -0.0
+   ahb_in     setup  395.2   395.2   -0.0    572.2   572.2   -0.0    668.2   668.2   -0.0
+   ahb_in     hold   30.1    29.7    +0.4    22.5    22.2    +0.2    13.8    13.6    +0.2
+   ahb_out    setup  619.9   619.9   -0.0    724.9   724.9   +0.0    784.7   784.7   +0.0
+   ahb_out    hold   125.4   125.4   -0.0    84.8    84.8    -0.0    61.2    61.2    -0.0
+   scan_in    setup  301.3   301.5   -0.2    421.5   421.6   -0.1    486.3   486.4   -0.1
+   scan_in    hold   37.5    35.8    +1.7    24.5    23.4    +1.0    12.9    12.2    +0.7
+   scan_out   setup  330.1   330.1   +0.0    413.9   413.9   +0.0    464.4   464.4   +0.0
+   scan_out   hold   96.0    96.0    -0.0    61.5    61.5    -0.0    42.1    42.1    -0.0
+   resets     setup  973.6   973.8   -0.2    1013.1  1013.3  -0.2    1035.9  1036.1  -0.1
+   resets     hold   none    none    -       none    none    -       none    none    -
+   =========  =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+.. table:: Final, worst slack by group, early and late views under the top against the routed block (ps)
+
+   =========  =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Group      Check  Slow                    Typical                 Fast
+   ---------  -----  ----------------------  ----------------------  ----------------------
+   \                 View    Block   Diff    View    Block   Diff    View    Block   Diff
+   =========  =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   tu_in      setup  270.0   270.1   -0.1    367.2   367.3   -0.1    422.9   422.9   -0.1
+   tu_in      hold   58.2    57.5    +0.7    30.3    29.9    +0.4    17.3    17.0    +0.3
+   tu_ready   setup  135.8   135.8   +0.0    275.0   275.0   +0.0    353.4   353.4   +0.0
+   tu_ready   hold   199.8   199.8   -0.0    143.2   143.2   -0.0    109.7   109.7   -0.0
+   rd_in      setup  76.3    76.5    -0.2    260.9   261.1   -0.1    367.0   367.1   -0.1
+   rd_in      hold   39.1    38.3    +0.8    22.7    22.2    +0.5    14.2    13.9    +0.3
+   rd_out     setup  170.8   170.8   +0.0    324.0   324.0   +0.0    410.0   410.0   +0.0
+   rd_out     hold   126.0   126.0   -0.0    84.7    84.7    -0.0    59.3    59.3    -0.0
+   cl_in      setup  235.7   235.9   -0.2    364.3   364.4   -0.1    434.0   434.1   -0.1
+   cl_in      hold   46.5    45.7    +0.7    28.7    28.3    +0.4    16.9    16.6    +0.3
+   cl_out     setup  233.4   233.4   +0.0    359.7   359.7   +0.0    428.3   428.3   +0.0
+   cl_out     hold   153.9   153.9   -0.0    104.1   104.1   -0.0    73.5    73.5    -0.0
+   ahb_in     setup  404.2   404.3   -0.1    576.6   576.6   -0.0    671.4   671.5   -0.0
+   ahb_in     hold   31.5    31.1    +0.4    24.3    24.0    +0.3    15.9    15.7    +0.2
+   ahb_out    setup  638.3   638.3   +0.0    737.3   737.3   +0.0    792.1   792.1   +0.0
+   ahb_out    hold   127.6   127.6   -0.0    85.7    85.7    -0.0    62.0    62.0    -0.0
+   scan_in    setup  267.0   267.2   -0.2    393.9   394.0   -0.1    468.7   468.7   -0.1
+   scan_in    hold   17.6    16.9    +0.7    17.1    16.7    +0.4    14.1    13.8    +0.3
+   scan_out   setup  322.1   322.1   +0.0    414.2   414.2   +0.0    466.8   466.8   +0.0
+   scan_out   hold   149.5   149.5   -0.0    109.5   109.5   -0.0    81.1    81.1    -0.0
+   resets     setup  961.7   961.9   -0.2    1003.4  1003.6  -0.2    1028.2  1028.3  -0.2
+   resets     hold   none    none    -       none    none    -       none    none    -
+   =========  =====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+.. code-block:: text
+
+   READBACK TIMING PASS base: 66 group checks at 3 corners within 5 ps or listed, largest port difference +1.7 ps (tu_d[9], tu_in hold at slow)
+   READBACK TIMING PASS final: 66 group checks at 3 corners within 5 ps or listed, largest port difference +1.8 ps (cl_v_last, cl_in hold at slow)
+
+The outputs agree to the tenth of a picosecond, hold among them, because the
+early view carries each output's earliest path: `tu_ready` hold in final at
+slow is 199.8 ps in both, where the old view gave 443.4. Input setup reads at
+most 0.2 ps tighter than the block and input hold up to 1.7 ps looser, which
+we have not traced further. The resets agree to 0.2 ps. Their recovery arcs
+hold the delay from the pin to the synchronizers without any clock latency,
+as the block's bound on those wires ignores it, so the one row of
+scripts/readback_known.txt is gone and the table is empty. The block side
+matched the sign-off report at every corner in both revisions (mean
+arrivals, recovery, output setup and output hold, and hold from `scan_in[16]`
+at slow in final, 16.9 ps).
+
+Bad views of the new kind
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ran once at slow in base, with the block's figures taken from the clean
+run (`--block-from`).
+
+=============================================  ===============================================
+Bad view                                       Line printed
+=============================================  ===============================================
+early view with the late view's `tu_ready`     FAIL base slow: tu_ready hold: view 403.3
+tables (maximum clock-to-output for the        against block 218.8, largest port difference
+minimum)                                       184.5 ps at tu_ready
+late view written without the derates (the     FAIL base slow: rd_in setup: view 142.0
+generator once with the derates left out of    against block 104.2, largest port difference
+its SDC), with the good early view             37.7 ps at rd_a_ready (and ten more groups,
+                                               READBACK TIMING FAIL base: 11 problems)
+=============================================  ===============================================
+
+In the second case every setup group failed, the resets by 6.6 ps and the
+others by 23 to 38 ps, and every hold group read as in the clean run, so the timer took the hold checks from the
+early view alone, as the pair is meant to be read.
+
+Scan chain view
+~~~~~~~~~~~~~~~
+
+`make check-scan-view` traced every chain of the routed netlist against the
+scan view of the same revision:
+
+.. code-block:: text
+
+   SCAN VIEW PASS: 17 chains and 9901 flops of .../base/views/cerise_rdoq_scan.txt as traced in .../base/views/cerise_rdoq.v, from each scan_in to its scan_out
+   SCAN VIEW PASS: 17 chains and 10305 flops of .../final/views/cerise_rdoq_scan.txt as traced in .../final/views/cerise_rdoq.v, from each scan_in to its scan_out
+
+=============================================  ===============================================
+Bad scan view (base)                           Line printed
+=============================================  ===============================================
+chain 3, positions 17 and 18 swapped           FAIL chain 3 position 17:
+                                               u_bank_d.last_addr[1][1]_reg in the netlist,
+                                               u_bank_d.read_addr[1]_reg in the view
+chain 5 cut short by its last three flops,     FAIL chain 5: 631 flops in the netlist, 628 in
+its row in the table to match                  the view's table and 628 listed
+=============================================  ===============================================
+
+Run times
+~~~~~~~~~
+
+One Liberty session took 12 to 14 minutes a corner on one thread: seven
+readings of the SPEF (one before the sweep and one for each output load) and
+25 full timing updates. `make
+views` of one revision took 14 to 17 minutes with its three corners side by
+side. The timing read-back took 12.5 minutes for base and 13.2 for final over
+the three corners, most of it in the block's sessions. The scan view and its
+check take a few seconds.
+
+Not run
+~~~~~~~
+
+The views were read only by OpenROAD's timer with `read_liberty -min` and
+`-max`, not through `define_scene` and not by any other tool. No driver other
+than the BUFx4 of the functional constraints was put on the clock pins, so
+the error for a chip's own clock driver there (see doc/integration.rst) is an
+estimate. The shift mode has no Liberty view. The GDS and pin-order
+read-backs and the scan shift simulation were not run again on these views.

@@ -278,8 +278,10 @@ def compare_corner(arguments, corner, known, report, summary):
             diff_text = f"{difference:+.1f}" if difference is not None else "-"
             print(f"{name:<9} {check:<6} {slack_text(view_worst):>8} {slack_text(block_worst):>8} {diff_text:>7} "
                   f"{len(timed):>5} {len(over):>6}  {where[:58]:<58} {status}")
+            largest_port = max(port_differences, key=lambda entry: abs(entry[0]), default=None)
+            largest_text = f"{largest_port[0]:+.1f} {largest_port[1]}" if largest_port else "-"
             summary.append([revision, corner, name, check, slack_text(view_worst), slack_text(block_worst),
-                            diff_text, str(len(over)), status])
+                            diff_text, str(len(over)), largest_text, status])
 
     # The sign-off report's figures for the same layout and corner
     if report is None:
@@ -360,7 +362,7 @@ def main():
         for failure in compare_corner(arguments, corner, known, report, summary):
             failures.append(f"{corner}: {failure}")
     with open(os.path.join(arguments.out, "timing_summary.tsv"), "w") as table:
-        table.write("revision\tcorner\tgroup\tcheck\tview\tblock\tdiff\tports_over\tstatus\n")
+        table.write("revision\tcorner\tgroup\tcheck\tview\tblock\tdiff\tports_over\tlargest_port_diff\tstatus\n")
         for row in summary:
             table.write("\t".join(row) + "\n")
 
@@ -370,8 +372,12 @@ def main():
     if failures:
         print(f"READBACK TIMING FAIL {arguments.revision}: {len(failures)} problems")
         sys.exit(1)
+    largest = max((row for row in summary if row[8] != "-"), key=lambda row: abs(float(row[8].split()[0])),
+                  default=None)
+    where = f", largest port difference {largest[8].split()[0]} ps ({largest[8].split()[1]}, {largest[2]} " \
+            f"{largest[3]} at {largest[1]})" if largest else ""
     print(f"READBACK TIMING PASS {arguments.revision}: {len(summary)} group checks at {len(arguments.corners)} "
-          f"corners within {LIMIT_PS:g} ps or listed")
+          f"corners within {LIMIT_PS:g} ps or listed{where}")
 
 
 if __name__ == "__main__":

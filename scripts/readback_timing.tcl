@@ -150,15 +150,26 @@ info script $setup_file
 eval [string range $setup_text 0 $cut]
 info script $caller
 
-# Block views of the corner
-if {[catch {read_liberty $views/${design}_$corner.lib} message]} {
-  fault "the Liberty view does not read: $message"
-  exit 1
-}
-set model [sta::find_liberty_cell $design]
-if {$model eq "NULL"} {
-  fault "the Liberty view has no cell $design"
-  exit 1
+# Block views of the corner, as a chip reads the pair: the early view for the min analysis and the
+# late one for the max
+set models {}
+foreach {view analysis} {early min late max} {
+  set file $views/${design}_${corner}_$view.lib
+  if {[catch {read_liberty -corner $corner -$analysis $file} message]} {
+    fault "the $view Liberty view does not read: $message"
+    exit 1
+  }
+  set library [sta::find_liberty ${design}_${corner}_$view]
+  if {$library eq "NULL"} {
+    fault "$file holds no library ${design}_${corner}_$view"
+    exit 1
+  }
+  set model [$library find_liberty_cell $design]
+  if {$model eq "NULL"} {
+    fault "the $view Liberty view has no cell $design"
+    exit 1
+  }
+  dict set models $view $model
 }
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -174,7 +185,7 @@ if {$master eq "NULL"} {
   exit 1
 }
 
-# Pins of the LEF, the Liberty and the layout
+# Pins of the LEF, the Liberty views and the layout
 set lef_pins {}
 set supplies {}
 foreach mterm [$master getMTerms] {
@@ -184,43 +195,62 @@ foreach mterm [$master getMTerms] {
   }
   dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
 }
-set arc_pins {}
-foreach arcs [$model timing_arc_sets] {
-  foreach end [list [$arcs from] [$arcs to]] {
-    if {$end ne "NULL"} {
-      lappend arc_pins [$end bus_name] [$end name]
-    }
-  }
-}
-set liberty_pins {}
-set iterator [$model liberty_port_iterator]
-while {[$iterator has_next]} {
-  set port [$iterator next]
-  set members [list $port]
-  if {[$port is_bus]} {
-    set members {}
-    set bits [$port member_iterator]
-    while {[$bits has_next]} {
-      lappend members [$bits next]
-    }
-    $bits finish
-  }
-  foreach member $members {
-    set name [$member name]
-    # write_timing_model lists the supplies as plain inputs. They are kept out of the comparison as
-    # long as no arc touches them.
-    if {$name in $supplies} {
-      if {$name in $arc_pins} {
-        fault "the supply $name has timing arcs in the Liberty view"
+set view_pins {}
+set view_arcs {}
+dict for {view model} $models {
+  set arc_pins {}
+  set arcs {}
+  foreach arc_set [$model timing_arc_sets] {
+    set ends {}
+    foreach end [list [$arc_set from] [$arc_set to]] {
+      if {$end ne "NULL"} {
+        lappend arc_pins [$end bus_name] [$end name]
+        lappend ends [$end name]
       } else {
-        emit note "the Liberty view lists the supply $name as an [sta::liberty_port_direction $member] without arcs"
+        lappend ends -
       }
-      continue
     }
-    dict set liberty_pins $name [sta::liberty_port_direction $member]
+    lappend arcs "[join $ends { to }] ([$arc_set role])"
+  }
+  dict set view_arcs $view [lsort $arcs]
+  set liberty_pins {}
+  set iterator [$model liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    set members [list $port]
+    if {[$port is_bus]} {
+      set members {}
+      set bits [$port member_iterator]
+      while {[$bits has_next]} {
+        lappend members [$bits next]
+      }
+      $bits finish
+    }
+    foreach member $members {
+      set name [$member name]
+      # The supplies are kept out of the comparison as long as no arc touches them.
+      if {$name in $supplies} {
+        if {$name in $arc_pins} {
+          fault "the supply $name has timing arcs in the $view Liberty view"
+        } else {
+          emit note "the $view Liberty view lists the supply $name as [sta::liberty_port_direction $member] without arcs"
+        }
+        continue
+      }
+      dict set liberty_pins $name [sta::liberty_port_direction $member]
+    }
+  }
+  $iterator finish
+  dict set view_pins "$view Liberty" $liberty_pins
+}
+
+# Either view must serve alone, so both carry the same arcs.
+foreach {one other} {early late late early} {
+  set missing [lmap arc [dict get $view_arcs $one] {if {$arc in [dict get $view_arcs $other]} continue; set arc}]
+  if {[llength $missing]} {
+    fault "[llength $missing] arcs of the $one Liberty view are missing from the $other, first [lindex $missing 0]"
   }
 }
-$iterator finish
 set layout_pins {}
 set block_facts [open $out/block_$corner.tsv]
 foreach line [split [read $block_facts] \n] {
@@ -231,7 +261,7 @@ foreach line [split [read $block_facts] \n] {
   }
 }
 close $block_facts
-foreach {name pins} [list LEF $lef_pins Liberty $liberty_pins] {
+foreach {name pins} [list LEF $lef_pins {*}$view_pins] {
   dict for {pin direction} $layout_pins {
     if {![dict exists $pins $pin]} {
       fault "$pin of the layout is missing from the $name view"
@@ -284,16 +314,15 @@ if {[catch {read_verilog $out/$top.v; link_design $top} message]} {
   exit 1
 }
 
-# The functional SDC at the top. The crossings and the derates stay out: the crossings name registers
-# inside the block, and the derates would scale the view's arcs as if the block were one cell.
+# The functional SDC at the top, less the crossings, which name registers inside the block
 set sdc_channel [open constraints/cerise_rdoq_func.sdc]
 set sdc_text [read $sdc_channel]
 close $sdc_channel
 set top_sdc $out/top_$corner.sdc
 set sdc_channel [open $top_sdc w]
-puts $sdc_channel "# Generated by scripts/readback_timing.tcl from constraints/cerise_rdoq_func.sdc, without the crossings and derates"
+puts $sdc_channel "# Generated by scripts/readback_timing.tcl from constraints/cerise_rdoq_func.sdc, without the crossings"
 foreach line [split $sdc_text \n] {
-  if {[regexp {^source .*(asynchronous|derates)\.sdc} $line]} continue
+  if {[regexp {^source .*asynchronous\.sdc} $line]} continue
   puts $sdc_channel [string map [list {[file dirname [info script]]} [file normalize constraints]] $line]
 }
 close $sdc_channel
@@ -336,6 +365,9 @@ foreach command {set_input_delay set_output_delay} {
   proc $command {args} "shifted $command real_$command {*}\$args"
 }
 source $top_sdc
+# The views already hold the block's derates, so the top's own derates are kept off the block's cell.
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$design]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$design]
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }

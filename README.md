@@ -118,13 +118,13 @@ placed database and the floorplan check. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `power`, `scan`, `place` | flow stages of the base revision, each saving its database under `build/base/` |
 | `make stitch`, `cts`, `groute`, `route`, `eco`, `final` | scan chains, clock trees, global and detailed routing, the ECO round and the final layout with its GDS and picture |
-| `make views` | hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode and the pin-order file |
+| `make views` | hand-off views: GDS, LEF, an early and a late Liberty view by corner (`flow/liberty.tcl`), netlist, SPEF, SDC by mode, the pin-order file and the scan chain view |
 | `make ... REVISION=final` | the same stages for the final revision under `build/final/`, from the patched copy of the RTL; its `power` stage is the base's frozen floorplan database (outline, pins, macros, taps and grid) with the final netlist read into it (`flow/frozen.tcl`) |
 | `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base` and `final`) with the project's own checks (`make backend-checks`), then `make compare-def`. Once the base's frozen floorplan exists, the two revisions are built side by side on their own cores (`BASE_CPUS`, `FINAL_CPUS`), with logs in `build/signoff_base.log` and `build/signoff_final.log`. Their detailed routes peak near 27 GB each, so they take turns under a lock, each on 14 threads. `make signoff-revision REVISION=...` is one revision's half |
 | `make release` | `signoff run ... --release` on both revisions' layouts, after `make signoff` |
 | `python3 eco/make_cases.py` | regenerates the weighting cases in `eco/cases/` from the reference model |
 | `make compare-def` | compares the two routed DEFs: outline, every pin, every macro and the grid's special wires |
-| `make readback`, `readback-timing`, `readback-gds`, `compare-pins` | reads the hand-off views back as chip integration would: the LEF and each Liberty under a top with the specification's budgets against the routed block and its sign-off report, the GDS against the LEF, and the two revisions' pin-order views against each other (`runs/readback.rst`) |
+| `make readback`, `readback-timing`, `readback-gds`, `compare-pins` | reads the hand-off views back as chip integration would: the LEF and each corner's Liberty pair (early view for min, late for max) under a top with the specification's budgets against the routed block and its sign-off report, the GDS against the LEF, and the two revisions' pin-order views against each other (`runs/readback.rst`) |
 | `make final-rtl` | applies the final revision's patches in `eco/` to a copy of the RTL and bench |
 | `make -f tests/xcheck/xcheck.mk xcheck` | four-state Icarus run: no control output unknown after reset |
 | `python3 model/gen_cases.py` | regenerates the directed vectors in `tests/cases/` from the reference model |
