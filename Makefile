@@ -180,16 +180,38 @@ check-base-def:
 	else echo "BASE DEF FAIL: SHA-256 of $(BUILD_ROOT)/base/final/$(DESIGN).def is '$$actual', release 1.0's is '$$expected'"; \
 	  exit 1; fi
 
-# Continuous integration: every step runs, and the flow's checks only once the placed database exists
+# Continuous integration. The two revisions' function checks, the four-state check and the base flow
+# through placement run side by side, each with its own log in build/ci, and the flow's checks follow
+# placement in its lane. Every step leaves its exit status in a file, and a step without one fails.
+# The checks stay off the first of the flow's cores, so the flow, the longest lane, keeps a core for its
+# one-thread parts such as synthesis.
+CI_CHECK_CPUS = $(shell python3 -c 'import sys; cores = [core for part in sys.argv[1].split(",") \
+  for first, _, last in [part.partition("-")] for core in range(int(first), int(last or first) + 1)]; \
+  print(",".join(map(str, cores[1:] or cores)))' $(FLOW_CPUS))
 ci:
-	@failed=0; \
-	if $(MAKE) --no-print-directory function REVISION=final; then echo "CI PASS function final"; \
-	else echo "CI FAIL function final"; failed=1; fi; \
-	for step in function xcheck place check-floorplan check-power-sources early; do \
-	  if [ "$$step" != function ] && [ "$$step" != place ] && [ "$$placed" = no ]; then \
-	    echo "CI FAIL $$step (not run: no placed database)"; failed=1; continue; fi; \
-	  if $(MAKE) --no-print-directory $$step; then echo "CI PASS $$step"; \
-	  else echo "CI FAIL $$step"; failed=1; [ "$$step" = place ] && placed=no; fi; \
+	@logs=$(BUILD_ROOT)/ci; rm -rf $$logs; mkdir -p $$logs; exec 3>&1; \
+	step() { name=$$1; shift; status=0; "$$@" || status=$$?; echo $$status > $$logs/$$name.status; \
+	  echo "ci: $$name $$([ $$status -eq 0 ] && echo passed || echo failed) at $$SECONDS s" >&3; \
+	  return $$status; }; \
+	checks="taskset -c $(CI_CHECK_CPUS) $(MAKE) --no-print-directory"; flow="$(MAKE) --no-print-directory"; \
+	echo "ci: function final, function and xcheck on cores $(CI_CHECK_CPUS), the flow on $(FLOW_CPUS)," \
+	  "side by side, logs in $$logs"; \
+	step function-final $$checks function REVISION=final > $$logs/function-final.log 2>&1 & \
+	step function $$checks function > $$logs/function.log 2>&1 & \
+	step xcheck $$checks xcheck > $$logs/xcheck.log 2>&1 & \
+	{ if step place $$flow place; then \
+	    for check in check-floorplan check-power-sources early; do step $$check $$flow $$check || true; done; \
+	  else \
+	    for check in check-floorplan check-power-sources early; do \
+	      echo "not run: no placed database" > $$logs/$$check.status; done; \
+	  fi; } > $$logs/flow.log 2>&1 & \
+	wait; \
+	for lane in function-final function xcheck flow; do echo "== $$lane"; cat $$logs/$$lane.log || true; done; \
+	failed=0; \
+	for step in "function final" function xcheck place check-floorplan check-power-sources early; do \
+	  status=$$(cat $$logs/$${step/ /-}.status 2>/dev/null || echo "not run: no exit status"); \
+	  if [ "$$status" = 0 ]; then echo "CI PASS $$step"; \
+	  else echo "CI FAIL $$step$$([ -z "$${status//[0-9]/}" ] || echo " ($$status)")"; failed=1; fi; \
 	done; exit $$failed
 
 clean:
