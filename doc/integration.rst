@@ -12,10 +12,13 @@ floorplan, so it takes the base's place at the chip without any change to the
 chip's floorplan, pins or power hookup.
 
 Every measured figure is kept in the tables under `Figures`_ at the end, with
-the run that made it: base_rebuild for the base revision and final_layout for
-the final one. Release 1.0 (run release_1_0, commit a0fd382) rebuilt both
-from a clean checkout and gave the same routed DEFs, byte for byte, and the
-same sign-off figures, so these are the figures of release 1.0 too.
+the run that made it: base_rebuild for the base revision and final_recovery for
+the final one. Release 1.0 (run release_1_0, commit a0fd382) rebuilt the base
+from a clean checkout and gave the same routed DEF, byte for byte, and the
+same sign-off figures, so the base's figures are those of release 1.0 too.
+final_recovery rebuilt the final revision from its scan-stitched database with
+new clock trees (runs/final_recovery.rst). The one clean `make signoff` of
+release 1.1 has not been run yet, and it must reproduce these figures.
 
 Deliverables
 ------------
@@ -149,8 +152,8 @@ latest windows: the input setup constraints and each output's latest
 clock-to-output delay. The early view holds the earliest: the input hold
 constraints and each output's earliest clock-to-output delay over all its
 paths. For `tu_ready` in the final revision at slow, with 80 ps at the clock
-pin and 3 fF of load, the early view gives 475 ps (the path from
-`u_input.ready_reg`) and the late view 763 ps (the path from the reset
+pin and 3 fF of load, the early view gives 474 ps (the path from
+`u_input.ready_reg`) and the late view 761 ps (the path from the reset
 synchronizer). The chip reads the early view for
 its min analysis and the late view for its max analysis, at the same corner:
 
@@ -187,17 +190,17 @@ extrapolates. An input's capacitance is that of the whole net behind the pin
 inside the block. An output's is 0, because its tables take only the load
 outside the pin.
 
-The clock ports need a word of warning. In the block, `clk` runs about 60 um
-from its pin to the root of the lane trees on a net of 12.4 fF, and the port
-registers' tree starts near the pin. At slow, the BUFx4 that the functional
-constraints put on the pin reaches the first buffer of that tree 24.6 ps
-after its input edge through the RC of the net. The same cell into the pin's
-16.9 fF taken as one load, as a chip's timer takes it, followed by a bare
-slew from the pin to that buffer, gives 31.7 ps. The views are therefore taken
-with that BUFx4 in place, less its delay into the pin's capacitance, so a chip
-whose clock driver at the pin is a BUFx4 or alike gets the block's own timing.
-A much stronger or weaker driver moves the port registers' clock by part of
-those 7 ps, in either direction.
+The clock ports need a word of warning. In release 1.0's final layout, `clk`
+runs about 60 um from its pin to the root of the lane trees on a net of
+12.4 fF, and the port registers' tree starts near the pin. At slow, the BUFx4
+that the functional constraints put on the pin reaches the first buffer of that
+tree 24.6 ps after its input edge through the RC of the net. The same cell
+into the pin's 16.9 fF taken as one load, as a chip's timer takes it, followed
+by a bare slew from the pin to that buffer, gives 31.7 ps. The views are
+therefore taken with that BUFx4 in place, less its delay into the pin's
+capacitance, so a chip whose clock driver at the pin is a BUFx4 or alike gets
+the block's own timing. A much stronger or weaker driver moves the port
+registers' clock by part of those 7 ps, in either direction.
 
 `rst_n` and `hresetn` carry a recovery arc against their own clock. Its value
 is the delay from the pin to the synchronizers, with their recovery time, and
@@ -210,8 +213,9 @@ retimed inside. `scan_en` and `scan_mode` have no arcs, because the
 functional mode holds them at 0, and the scan ports are timed in that mode as
 any other port. The `ahb_hrdata` bits that the block ties off have no arcs.
 
-Read back under a top with the specification's budgets (runs/readback.rst),
-the pairs of release 1.0's layouts gave every port group's worst slack
+Read back under a top with the specification's budgets (runs/readback.rst,
+`make readback-timing`), the pair of the base's views from release 1.0 and
+that of the final's from final_recovery gave every port group's worst slack
 within 1.7 ps of the routed block's, and every port's within 1.8 ps, at every
 corner in both revisions.
 
@@ -289,7 +293,7 @@ typical Liberty view gives on the workload. That view gives 2.53 mW a macro
 (2.40 mW internal, 0.13 mW leakage), so each macro draws 5.53 mW in the IR
 analysis and the eight together draw 44.2 mW. This is the macro figure of the
 power report. The drop at the 44.2 mW estimate is therefore the drop that
-release 1.0 signed off, and no other configuration is needed for it.
+each revision's sign-off judged, and no other configuration is needed for it.
 The macro's current rests on that typical view and on an abstract with no
 layout, so every figure here is an estimate.
 
@@ -299,19 +303,21 @@ layout, so every figure here is an estimate.
    Figure              Base                      Final
    =================== ========================= ==============================================
    power of the macros 44.2 mW                   44.2 mW
-   VDD drop            0.64% (4.49 mV)           0.80% (5.63 mV)
-   VDD worst node      `clkbuf_leaf_43_clk`      `delaybuf_25_clk`
-   VSS drop            0.68% (4.79 mV)           0.79% (5.52 mV)
-   VSS worst node      `u_bank_a.u_ram1.u_macro` `clkbuf_0_u_lane_h.u_traceback.control_clock`
+   VDD drop            0.64% (4.49 mV)           0.71% (4.96 mV)
+   VDD worst node      `clkbuf_leaf_43_clk`      `delaybuf_26_clk`
+   VSS drop            0.68% (4.79 mV)           0.75% (5.26 mV)
+   VSS worst node      `u_bank_a.u_ram1.u_macro` `clkbuf_macro_v`
    =================== ========================= ==============================================
 
-The figures come from the whole sign-off of each revision in release 1.0
-(run release_1_0), and its `--release` runs gave the same. The power and ir
-checks alone were run again on release 1.0's routed layouts, from a clone of
-this repository whose build/ was the release's build, and gave the same
-figures and voltage maps. The final revision's run took 16 minutes on one
-core, and the base's 15 minutes. From the project's root, with build/ holding
-the routed layouts, these lines repeat it:
+The base's figures come from its whole sign-off in release 1.0 (run
+release_1_0), and its `--release` run gave the same. The final's come from
+the whole sign-off of final_recovery's layout, on which no `--release` run has
+been made. The power and ir checks alone were run again on release 1.0's
+routed layouts, from a clone of this repository whose build/ was the
+release's build, and gave the same figures and voltage maps as that sign-off.
+That run took 15 minutes on one core for the base and 16 minutes for
+release 1.0's final. From the project's root, with build/ holding the routed
+layouts, these lines repeat it:
 
 .. code-block:: text
 
@@ -407,9 +413,8 @@ placement and the power grid are those of the base. The final revision's
 sign-off holds its pins, pin order and outline to the base's frozen floorplan
 database (its `[frozen]` check), and the project's DEF comparison found every
 pin, macro and grid wire of the two routed layouts identical. The two LEF
-abstracts have the same size, pins and power pins. Their obstructions, which
-follow each layout's occupied area, differ by a few nanometers at the west
-edge.
+abstracts have the same size, pins and power pins. Their obstructions follow
+each layout's occupied area, and in these two layouts they are the same.
 
 .. table:: What the chip sees change
 
@@ -425,7 +430,8 @@ edge.
                                 that it serves                        serves
    Timing views                 the base's                            new Liberty, netlist, SPEF and SDC
    Scan chains                  the base's lengths                    new lengths and order
-   Power and IR drop            the power table under `Figures`_      higher, in the same table
+   Power and IR drop            the power table under `Figures`_      lower power and higher IR drop, in the
+                                                                      same table
    ============================ ===================================== =========================================
 
 With `WEIGHT_EN` clear the final revision writes exactly the levels of the
@@ -463,27 +469,28 @@ Figures
 -------
 
 Every figure below comes from the named run: base_rebuild for the base
-revision and final_layout for the final one. The clock figures are from the
+revision and final_recovery for the final one. The clock figures are from the
 clock reports of those runs' routed layouts
 (build/REVISION/final/clock_CORNER.txt), the Liberty figures from the views
-that flow/liberty.tcl wrote from release 1.0's routed layouts (byte for byte
-those of both runs), and the rest from the whole `signoff run` of each layout (with its bench) and
-from the project's own checks on it.
+that flow/liberty.tcl wrote from release 1.0's routed layout of the base (byte
+for byte base_rebuild's) and from final_recovery's routed layout, and the
+rest from the whole `signoff run` of each layout (with its bench) and from the
+project's own checks on it.
 
-.. table:: Clock insertion delay with the BUFx4 driver at the port, rising edge in ps (base from base_rebuild, final from final_layout)
+.. table:: Clock insertion delay with the BUFx4 driver at the port, rising edge in ps (base from base_rebuild, final from final_recovery)
 
    ====== ========= ======= ======== ========= ======== ========= ========== =========
    Clock  Sinks     Corner  Base min Base mean Base max Final min Final mean Final max
    ====== ========= ======= ======== ========= ======== ========= ========== =========
-   `clk`  registers slow    270.3    307.5     354.1    273.2     321.4      372.0
-   `clk`  registers typical 197.8    226.7     261.2    198.7     237.0      272.6
-   `clk`  registers fast    158.7    183.0     211.5    158.4     191.2      223.5
-   `clk`  SRAMs     slow    351.3    359.0     368.0    356.6     365.7      379.3
-   `clk`  SRAMs     typical 261.7    267.8     275.3    264.5     272.3      284.8
-   `clk`  SRAMs     fast    212.8    218.1     224.9    214.6     221.8      234.1
-   `hclk` registers slow    171.6    179.0     189.7    174.9     182.0      188.5
-   `hclk` registers typical 125.5    129.6     138.7    127.6     132.2      136.7
-   `hclk` registers fast    100.0    103.4     111.4    102.1     105.7      109.1
+   `clk`  registers slow    270.3    307.5     354.1    277.4     320.0      364.9
+   `clk`  registers typical 197.8    226.7     261.2    200.9     234.8      268.5
+   `clk`  registers fast    158.7    183.0     211.5    159.1     188.2      219.5
+   `clk`  SRAMs     slow    351.3    359.0     368.0    356.2     362.9      374.6
+   `clk`  SRAMs     typical 261.7    267.8     275.3    263.9     270.3      281.0
+   `clk`  SRAMs     fast    212.8    218.1     224.9    213.2     220.1      230.5
+   `hclk` registers slow    171.6    179.0     189.7    173.4     188.7      201.1
+   `hclk` registers typical 125.5    129.6     138.7    126.3     136.1      144.2
+   `hclk` registers fast    100.0    103.4     111.4    101.0     107.7      113.9
    ====== ========= ======= ======== ========= ======== ========= ========== =========
 
 .. table:: Clock tree path of the Liberty views from the pin to the earliest and latest sink, SRAMs included, rising edge at a pin slew of 80 ps, in ps
@@ -491,50 +498,50 @@ from the project's own checks on it.
    ====== ======= ======== ======== ========= =========
    Clock  Corner  Base min Base max Final min Final max
    ====== ======= ======== ======== ========= =========
-   `clk`  slow    221.0    367.5    220.7     376.2
-   `clk`  typical 166.6    280.0    165.5     288.1
-   `clk`  fast    136.1    230.7    134.6     239.5
-   `hclk` slow    133.1    176.2    134.2     174.9
-   `hclk` typical 100.1    132.7    102.2     130.5
-   `hclk` fast    81.6     108.2    83.8      105.7
+   `clk`  slow    221.0    367.5    225.3     371.4
+   `clk`  typical 166.6    280.0    167.9     284.3
+   `clk`  fast    136.1    230.7    135.6     235.7
+   `hclk` slow    133.1    176.2    132.3     188.0
+   `hclk` typical 100.1    132.7    101.2     138.3
+   `hclk` fast    81.6     108.2    82.6      110.7
    ====== ======= ======== ======== ========= =========
 
 .. table:: Port registers farthest from the mean arrival (ps, window 56.1 on `clk` and 100 on `hclk`)
 
-   ====== ======= ============ ============
-   Clock  Corner  base_rebuild final_layout
-   ====== ======= ============ ============
-   `clk`  slow    +45.6        -39.5
-   `clk`  typical +33.7        +33.6
-   `clk`  fast    +28.2        +32.3
-   `hclk` slow    +10.6        -7.1
-   `hclk` typical +9.1         -4.6
-   `hclk` fast    +8.0         -3.7
-   ====== ======= ============ ============
+   ====== ======= ============ ==============
+   Clock  Corner  base_rebuild final_recovery
+   ====== ======= ============ ==============
+   `clk`  slow    +45.6        +39.7
+   `clk`  typical +33.7        +30.9
+   `clk`  fast    +28.2        +30.7
+   `hclk` slow    +10.6        -15.3
+   `hclk` typical +9.1         -9.8
+   `hclk` fast    +8.0         -6.7
+   ====== ======= ============ ==============
 
 .. table:: Block timing with extracted parasitics (slack in ps)
 
-   ============================= ============ ============
-   Figure                        base_rebuild final_layout
-   ============================= ============ ============
-   setup, `func`, slow           +20.4        +9.1
-   setup, `func`, typical        +274.5       +261.1
-   setup, `func`, fast           +368.1       +353.4
-   hold, `func`, slow            +26.1        +16.9
-   hold, `func`, typical         +15.1        +15.2
+   ============================= ============ ==============
+   Figure                        base_rebuild final_recovery
+   ============================= ============ ==============
+   setup, `func`, slow           +20.4        +15.8
+   setup, `func`, typical        +274.5       +262.2
+   setup, `func`, fast           +368.1       +352.1
+   hold, `func`, slow            +26.1        +8.3
+   hold, `func`, typical         +15.1        +11.6
    hold, `func`, fast            +6.2         +6.0
-   setup, `shift`, slow          +927         +964
-   ============================= ============ ============
+   setup, `shift`, slow          +927         +966
+   ============================= ============ ==============
 
 .. table:: Power and IR drop at the typical corner (estimates)
 
    =============================================== =============== ===============
-   Figure                                          base_rebuild    final_layout
+   Figure                                          base_rebuild    final_recovery
    =============================================== =============== ===============
-   power, bench run ``test=workload``, `func`      61.4 mW         62.8 mW
+   power, bench run ``test=workload``, `func`      61.4 mW         60.2 mW
    of which the SRAM macros                        44.2 mW         44.2 mW
-   IR drop, VDD                                    0.64% (4.49 mV) 0.80% (5.63 mV)
-   IR drop, VSS                                    0.68% (4.79 mV) 0.79% (5.52 mV)
+   IR drop, VDD                                    0.64% (4.49 mV) 0.71% (4.96 mV)
+   IR drop, VSS                                    0.68% (4.79 mV) 0.75% (5.26 mV)
    =============================================== =============== ===============
 
 The power comes from activity simulated without cell delays, so glitch power
@@ -542,30 +549,30 @@ is left out.
 
 .. table:: Latency in `clk` cycles (bench, limit 56)
 
-   ============================================== ============ ============
-   Figure                                         base_rebuild final_layout
-   ============================================== ============ ============
+   ============================================== ============ ==============
+   Figure                                         base_rebuild final_recovery
+   ============================================== ============ ==============
    unit to bank write, no idle cycles             43           44
    unit to bank write, 84% load spread evenly     49           50
    last unit of a tile to its bank full           15           16
-   ============================================== ============ ============
+   ============================================== ============ ==============
 
 .. table:: Scan chain lengths in flops
 
-   ============ ============ ============
-   Chains       base_rebuild final_layout
-   ============ ============ ============
+   ============ ============ ==============
+   Chains       base_rebuild final_recovery
+   ============ ============ ==============
    0 to 3       602 to 603   616
    4 to 7       631          678 to 679
    8 to 11      613 to 614   604
    12 to 15     562 to 563   611
    16           264          267
-   ============ ============ ============
+   ============ ============ ==============
 
 Scan shift was simulated through all 17 chains on the routed netlist of each
-run, with 2,475 bits compared in base_rebuild and 2,887 in final_layout.
+run, with 2,475 bits compared in base_rebuild and 2,887 in final_recovery.
 
-.. table:: Frozen floorplan, final_layout against base_rebuild
+.. table:: Frozen floorplan, final_recovery against base_rebuild
 
    ============================================== =======================================
    Check                                          Result
@@ -575,5 +582,5 @@ run, with 2,475 bits compared in base_rebuild and 2,887 in final_layout.
    DEF comparison, macros                         8 in each, 0 differences
    DEF comparison, grid                           60,502 wire segments and 12 vias, 0 differences
    DEF comparison, outline                        die 237.168 by 110.160 um, 0 differences
-   LEF obstruction, west edge                     2.141 um in base, 2.149 um in final
+   LEF obstruction, west edge                     2.141 um in both revisions
    ============================================== =======================================

@@ -6,8 +6,11 @@ project's ceiling of 60% (10,534 um2 of cells in 17,212 um2). The placed
 netlist fills 55.3%, so about 5.9 points came from the stages after placement.
 We broke that growth down from the stage databases of release_1_0 before
 choosing a fix, then rebuilt the final revision from its scan-stitched
-database with the fix (run `final_recovery`, cores 0 to 7, eight threads up to
-global routing, detailed routing on 14).
+database with the fix (run `final_recovery`: the flow of commit 8413cfe,
+cores 0 to 7, eight threads up to global routing, detailed routing on 14,
+views and sign-off at da42628). Synthesis, the frozen floorplan, scan
+insertion, placement and stitching are release_1_0's, whose inputs did not
+change.
 
 Where the area went
 -------------------
@@ -20,26 +23,26 @@ area. Cells and um2 of release_1_0 and of this run, up to global routing
 
 .. table::
 
-   ==========================================  ======  =======  ======  =======  ======  =======
-   Stage and purpose                           Base             Final            Final, this run
-   ------------------------------------------  ---------------  ---------------  ---------------
-   \                                           cells   um2      cells   um2      cells   um2
-   ==========================================  ======  =======  ======  =======  ======  =======
-   placed netlist                              60,377  8,965.8  64,574  9,509.7  64,574  9,509.7
-   scan enable tree (BUFx24, BUFx6f)           192     77.5     199     80.0     199     80.0
-   port buffers (BUFx2)                        175     12.9     184     13.6     184     13.6
-   clock tree buffers                          1,983   520.4    2,041   535.6    2,041   325.0
-   clock tree dummy loads (INV, CKINVDC, BUF)  803     109.7    835     111.0    0       0.0
-   clock tree delay buffers (BUFx12f)          117     30.7     150     39.4     146     38.3
-   hold buffers after the tree (HB4xp67)       1,761   176.3    1,792   181.4    1,796   181.5
-   setup buffers and clones after the tree     84      7.2      188     15.5     201     16.9
-   setup upsizing after the tree               223     1.0      555     1.9      433     2.1
-   setup buffers and clones at global route    271     21.7     287     22.7     311     25.3
-   hold buffers at global route                127     9.3      279     20.3     73      5.3
-   setup upsizing at global route              1,025   4.7      1,112   5.1      1,263   6.4
-   removed at global route                     3       -0.3     7       -0.5     7       -0.6
-   total at global route                       65,868  9,936.0  70,499  10,534.5 69,496  10,202.4
-   ==========================================  ======  =======  ======  =======  ======  =======
+   ==========================================  ======  ========  ======  ========  ======  ========
+   Stage and purpose                           Base              Final             Final, this run
+   ------------------------------------------  ----------------  ----------------  ----------------
+   \                                           cells   um2       cells   um2       cells   um2
+   ==========================================  ======  ========  ======  ========  ======  ========
+   placed netlist                              60,377  8,965.8   64,574  9,509.7   64,574  9,509.7
+   scan enable tree (BUFx24, BUFx6f)           192     77.5      199     80.0      199     80.0
+   port buffers (BUFx2)                        175     12.9      184     13.6      184     13.6
+   clock tree buffers                          1,983   520.4     2,041   535.6     2,041   325.0
+   clock tree dummy loads (INV, CKINVDC, BUF)  803     109.7     835     111.0     0       0.0
+   clock tree delay buffers (BUFx12f)          117     30.7      150     39.4      146     38.3
+   hold buffers after the tree (HB4xp67)       1,761   176.3     1,792   181.4     1,796   181.5
+   setup buffers and clones after the tree     84      7.2       188     15.5      201     16.9
+   setup upsizing after the tree               223     1.0       555     1.9       433     2.1
+   setup buffers and clones at global route    271     21.7      287     22.7      311     25.3
+   hold buffers at global route                127     9.3       279     20.3      73      5.3
+   setup upsizing at global route              1,025   4.7       1,112   5.1       1,263   6.4
+   removed at global route                     3       -0.3      7       -0.5      7       -0.6
+   total at global route                       65,868  9,936.0   70,499  10,534.5  69,496  10,202.4
+   ==========================================  ======  ========  ======  ========  ======  ========
 
 The clock tree is two thirds of the growth in both revisions: 686 um2 of the
 final's 1,025 um2 between placement and global routing. Every tree buffer was
@@ -89,7 +92,10 @@ the tree as it is built and then gives each tree buffer with at most eight
 registers below it a BUFx4f (1,445 buffers), without dummy loads
 (flow/backend.mk, `CTS_SMALL_TREE_BUFFER`, `CTS_SMALL_TREE_SINKS`,
 `CTS_DUMMY_LOADS`). The macro feed buffers stay BUFx12f. Sixteen registers is
-too many for a BUFx4f at slow (79.6 ps). The base keeps its released tree.
+too many for a BUFx4f at slow (79.6 ps). The base keeps its released tree:
+with the changed flow/cts.tcl, its tree stage run again on release_1_0's
+scan-stitched database of the base (eight threads) gave the same 65,473
+cells, masters and locations as release_1_0's.
 
 Global routing
 --------------
@@ -105,6 +111,51 @@ Global routing had no overflow (16.2% of the resources used, as in
 release 1.0). The setup miss before detailed routing is of the size that
 release 1.0's final carried at the same point (-2.7 ps), which routed and
 extracted at +9.1 ps at SS.
+
+Routed layout and sign-off
+--------------------------
+
+Detailed routing on 14 threads took 7,132 s (beside other runs for its first
+hour) and ended with no violation after its stubborn-tiles pass, as
+release 1.0's did. `make signoff-revision REVISION=final
+SIGNOFF_FLAGS=--record` then wrote the final layout, its GDS and views, and
+ran the whole `signoff run` and the project's checks on it:
+
+.. code-block:: text
+
+   SIGNOFF PASS cerise_rdoq-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS utilization: 59.3% of 17212 um2 free core (cells 10202 um2), limits 49.0% to 60.0%
+   SCAN SHIFT PASS: 17 chains, 2887 bits compared
+   SLVT PASS: 0.0% of 69496 cells (LVT 19334, RVT 50162, SLVT 0), limit 28%
+   PORT SKEW PASS: clk at slow, 343 port registers, mean 320.0 ps, worst +39.7 ps at u_lane_h.u_traceback.slot[1]_reg/CLK (scan_out[10]), window 56.1 ps, 0 outside
+
+.. table:: Final revision, release 1.0 against this run (sign-off figures unless named otherwise)
+
+   ====================================  ===================  ===================
+   Figure                                release_1_0          final_recovery
+   ====================================  ===================  ===================
+   cells, routed                         70,499               69,496
+   cell area                             10,534 um2           10,202 um2
+   utilization, plan's basis             61.2%                59.3%
+   clock tree cells (after the tree)     3,026, 686.0 um2     2,187, 363.3 um2
+   hold buffers (cells)                  2,071                1,869
+   setup, SS                             +9.1 ps              +15.8 ps
+   hold, FF                              +5.97 ps             +6.01 ps
+   hold, SS                              +16.9 ps             +8.3 ps
+   clock-pin slew, TT                    33.5 ps              41.9 ps
+   clock-pin slew, SS (clock report)     37.5 ps              52.1 ps
+   register clock skew, SS (report)      98.8 ps              87.6 ps
+   port-register skew, SS                39.5 ps              39.7 ps
+   power at the workload, TT             62.8 mW              60.2 mW
+   of which the clock network            9.0 mW               6.5 mW
+   leakage                               1.09 mW              1.08 mW
+   IR drop VDD / VSS                     0.80% / 0.79%        0.71% / 0.75%
+   wire length                           296,653 um           295,219 um
+   ====================================  ===================  ===================
+
+All figures rest on the SRAM's typical-only view where a path or the power
+touches a macro, so they are estimates there. The new figures went into
+runs/signoff.csv (`--record`).
 
 Other candidates
 ----------------

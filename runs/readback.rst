@@ -430,3 +430,21 @@ than the BUFx4 of the functional constraints was put on the clock pins, so
 the error for a chip's own clock driver there (see doc/integration.rst) is an
 estimate. The shift mode has no Liberty view. The GDS and pin-order
 read-backs and the scan shift simulation were not run again on these views.
+
+The final revision of final_recovery
+------------------------------------
+
+`make signoff-revision REVISION=final` of the run final_recovery
+(runs/final_recovery.rst) wrote the final revision's views from its new
+routed layout and read them back with the same scripts, on all cores of the
+machine with eight threads a session:
+
+.. code-block:: text
+
+   READBACK TIMING PASS final: 66 group checks at 3 corners within 5 ps or listed, largest port difference +1.8 ps (cl_v_last, cl_in hold at slow)
+   READBACK GDS PASS: top cell cerise_rdoq, outline 237.168 x 110.16 um at the origin, 302 LEF pins (2 supplies) with 302 labels, each on the pin's layer inside its shape (database unit 0.00025 um)
+   SCAN VIEW PASS: 17 chains and 10305 flops of build/final/views/cerise_rdoq_scan.txt as traced in build/final/views/cerise_rdoq.v, from each scan_in to its scan_out
+   PIN ORDER COMPARE PASS: 300 pins with the same edge, order, layer and position
+
+The pin orders were compared against the base's pin-order view of
+base_rebuild, which release 1.0 reproduced.

@@ -32,6 +32,9 @@ cells without taps. Each run that decided something has its own record beside th
    `release_1_0`_     a0fd382           routed    +20.4        0            +395.3        +6.2          0        0   65,868 9,936
    `release_1_0`_     final, a0fd382    groute    −2.7         −13          +394.6        +9.6          0            70,499 10,534
    `release_1_0`_     final, a0fd382    routed    +9.1         0            +404.7        +6.0          0        0   70,499 10,534
+   `final_recovery`_  final, 8413cfe    tree      0.0          0            +400.8        +10.0                      69,119 10,166
+   `final_recovery`_  final, 8413cfe    groute    −3.8         −24          +364.0        +10.0         0            69,496 10,202
+   `final_recovery`_  final, 8413cfe    routed    +15.8        0            +390.0        +6.7          0        0   69,496 10,202
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
@@ -42,3 +45,4 @@ cells without taps. Each run that decided something has its own record beside th
 .. _base_rebuild: base_rebuild.rst
 .. _final_layout: final_layout.rst
 .. _release_1_0: release_1_0.rst
+.. _final_recovery: final_recovery.rst

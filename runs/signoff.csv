@@ -52,16 +52,16 @@ cerise_rdoq-final,bench_workload_end_ns,17582
 cerise_rdoq-final,bench_workload_full_to_read_cycles,4
 cerise_rdoq-final,bench_workload_latency_cycles,44
 cerise_rdoq-final,bench_workload_start_ns,350
-cerise_rdoq-final,cell_area_um2,10534.5
+cerise_rdoq-final,cell_area_um2,10202.4
 cerise_rdoq-final,core_area_um2,24644.6
 cerise_rdoq-final,die_area_um2,26126.4
 cerise_rdoq-final,excepted_endpoints,382
 cerise_rdoq-final,exceptions,15
-cerise_rdoq-final,hold_slack_ns,0.005971
+cerise_rdoq-final,hold_slack_ns,0.006012
 cerise_rdoq-final,max_delays_ns,1.122
 cerise_rdoq-final,period_ns,1.122
-cerise_rdoq-final,power_mw,62.7715
-cerise_rdoq-final,setup_slack_ns,0.009079
+cerise_rdoq-final,power_mw,60.179
+cerise_rdoq-final,setup_slack_ns,0.015828
 cerise_rdoq-final,synth_cells,64210
 cerise_rdoq-final,timed_endpoints,43510
-cerise_rdoq-final,wire_length_um,296653
+cerise_rdoq-final,wire_length_um,295219

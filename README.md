@@ -11,64 +11,60 @@ revision and a final revision that adds activity-adaptive distortion
 weighting. Both revisions share one frozen outline, pin placement, macro
 placement and power grid.
 
-![Routed final revision, M1 to M4 and the macro outlines (run release_1_0, commit a0fd382)](runs/cerise_rdoq_final_routed.png)
+![Routed final revision, M1 to M4 and the macro outlines (run final_recovery, commit da42628)](runs/cerise_rdoq_final_routed.png)
 
-## Status of release 1.0
+## Status of release 1.1
 
-Release 1.0 is the run release_1_0: one `make signoff` on a clean checkout of
-commit a0fd382 with an empty build folder, which rebuilt both revisions from
-their RTL to GDS and hand-off views, followed by `make release`. Its record is
-runs/release_1_0.rst, and every figure below comes from it unless its row
-names another run.
+Release 1.1 brings the final revision's routed layout under the project's
+ceiling of 60% of the free core and gives both revisions timing views that a
+chip can sign off with. The base stays as released in release 1.0 (run
+release_1_0, commit a0fd382, runs/release_1_0.rst): its RTL, constraints,
+settings and stage scripts up to the routed database are unchanged, and
+`make signoff` now fails when its routed DEF differs from release 1.0's by
+SHA-256 (runs/release_1_0_def.sha256).
 
-Both revisions gave SIGNOFF PASS in the whole `signoff run`, in both modes at
-every corner: the base with 28 checks passed, and the final with 29, among them
-the `[frozen]` check of its pins, pin order and outline against the base's
-frozen floorplan database and the goals of the drop. The DEF comparison found
-every pin, macro and grid wire of the two routed layouts identical.
-`signoff run --release` then passed every release bar in both revisions, with
-nothing open (base 29 checks, final 30, the record compared in each).
+- The final revision's clock trees take no dummy loads, and each tree buffer
+  with at most eight registers below it is a BUFx4f. The final revision was
+  rebuilt from its scan-stitched database in the run final_recovery
+  (runs/final_recovery.rst): 10,202 um2 of cells, 59.3% of the free core,
+  SIGNOFF PASS with 29 checks, setup +15.8 ps at SS, hold +6.0 ps at FF and
+  60.2 mW at the workload, with every project check passing.
+- The Liberty views are an early and a late view for each corner, written
+  from the routed block's own derated timing (flow/liberty.tcl). Their timing
+  read-back passes at every corner in both revisions, within 1.8 ps of the
+  routed block (runs/readback.rst). A scan chain view joins the hand-off
+  views and is checked against the routed netlist.
 
-Release 1.0 is not signed off all the same. The project counts a design as
-signed off when one `make signoff` gives SIGNOFF PASS for both revisions and
-every one of its own checks passes, and two of them fail:
-
-- The floorplan check on the final revision's routed layout. Its cells fill
-  61.2% of the free core, over the project's own ceiling of 60%.
-- The timing read-back of the Liberty views, in both revisions. Under a top
-  with the specification's budgets the views give more slack at the block's
-  edge than the routed block: they carry nominal delays without the 5%
-  derates, and each clock-to-output arc holds only its longest path, which
-  hides output hold. Port paths at the chip must be timed flat with the
-  netlist and SPEF views (doc/integration.rst). The read-backs were written
-  after a0fd382, so they ran on the release's views with the scripts of
-  427a5e6 (runs/readback.rst).
-
-The GDS and pin-order read-backs pass, and so do the project's other checks on
-both layouts. Both misses stand in `signoff/pending` with their figures.
+Release 1.1 is not signed off yet. The project counts a design as signed off
+when one `make signoff` on a clean checkout of one commit with an empty build
+folder gives SIGNOFF PASS in both revisions and every project check passes,
+and that run has not been made for release 1.1. The figures below therefore
+come from two runs: the base from release_1_0, whose routed layout the base of
+release 1.1 must reproduce byte for byte, and the final from final_recovery.
 
 ## Targets and results
 
-| Target | Specification | Base | Final |
+| Target | Specification | Base (release_1_0) | Final (final_recovery) |
 |---|---|---|---|
-| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +20.4 ps at SS with extracted parasitics (+274.5 TT, +368.1 FF) | +9.1 ps at SS (+261.1 TT, +353.4 FF) |
-| `hclk` period | 2000 ps, setup uncertainty 60 ps | +395.3 ps at SS (flow report, extracted) | +404.7 ps at SS (flow report, extracted) |
-| Hold | 8 ps uncertainty | +6.2 ps at FF, +26.1 ps at SS | +6.0 ps at FF, +16.9 ps at SS |
-| Scan shift, 100 MHz | met in the `shift` mode | setup slack +927 ps; all 17 chains flushed on the routed netlist (2,475 bits) | +964 ps; all 17 chains flushed (2,887 bits) |
+| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +20.4 ps at SS with extracted parasitics (+274.5 TT, +368.1 FF) | +15.8 ps at SS (+262.2 TT, +367.4 FF) |
+| `hclk` period | 2000 ps, setup uncertainty 60 ps | +395.3 ps at SS (flow report, extracted) | +390.0 ps at SS (flow report, extracted) |
+| Hold | 8 ps uncertainty | +6.2 ps at FF, +26.1 ps at SS | +6.0 ps at FF, +8.3 ps at SS |
+| Scan shift, 100 MHz | met in the `shift` mode | setup slack +927 ps; all 17 chains flushed on the routed netlist (2,475 bits) | +966 ps; all 17 chains flushed (2,887 bits) |
 | Throughput | 1000 units per kcycle, no gap between tiles | 1000 (bench `workload`) | 1000 |
 | Latency, port to bank write | at most 56 cycles | 43 gap-free, 49 at 84% spread load, 15 from a tile's last unit to its full bank | 44, 50, 16 |
 | Weighting | every level against the model with `CONTROL.WEIGHT_EN` set | not in the base | 6,832 beats of the six weighting cases and 9,232 of the configuration run read with the weighting on, all matching |
-| Size | about 50,000 instances (base), 54,000 (final) | 60,452 cells synthesized; 65,868 cells and 4,443 taps routed, at `RATE_ENTRIES` 16, the smallest accepted (miss) | 64,210 synthesized (+6.2%, goal 4 to 12%); 70,499 and 4,443 taps routed, 10,534 um2 (goal at most 11,128) |
+| Size | about 50,000 instances (base), 54,000 (final) | 60,452 cells synthesized; 65,868 cells and 4,443 taps routed, at `RATE_ENTRIES` 16, the smallest accepted (miss) | 64,210 synthesized (+6.2%, goal 4 to 12%); 69,496 and 4,443 taps routed, 10,202 um2 (goal at most 11,128) |
 | Outline | frozen at base hand-off, about 2.2:1 | die 237.168 x 110.160 um = 26,126 um2 (core 232.848 x 105.840 um) | the same; `[frozen]` outline passed |
-| Utilization, plan's basis | final at 55%, base about 51% | 52.1% placed, 57.7% routed | 55.3% placed, 61.2% routed, over the project's ceiling of 60% (floorplan check FAIL) |
-| Pins, macros and grid | identical in both revisions | the frozen floorplan database | `[frozen]` pins and pin order passed; DEF comparison: 302 pins, 8 macros, 60,502 grid segments and 12 vias identical; pin-order views identical |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, read back as an integrator would | GDS against LEF and pin order pass; Liberty timing read-back FAIL (views optimistic, see Open items) | the same |
-| SLVT share | at most 28% of cells | 0.0% (LVT 18,027, RVT 47,841) | 0.0% (LVT 19,650, RVT 50,849) |
-| Static IR drop | within 2% per rail at 3 mW a macro | 0.68% (4.8 mV), estimate | 0.80% (5.6 mV), estimate |
-| Power | no target | 61.4 mW at the workload, typical corner (estimate) | 62.8 mW (estimate) |
-| Clock-pin slew, typical | at most 60 ps | 26.2 ps worst | 33.5 ps worst |
-| Port-register skew | 5% of the period | 45.6 ps worst (slow corner, window 56.1 ps) | 39.5 ps worst |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Utilization, plan's basis | final at 55%, base about 51%; the project's ceiling 60% routed | 52.1% placed, 57.7% routed | 55.3% placed, 59.3% routed |
+| Pins, macros and grid | identical in both revisions | the frozen floorplan database | `[frozen]` pins and pin order passed; DEF comparison against release_1_0's base: 302 pins, 8 macros, 60,502 grid segments and 12 vias identical |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, read back as an integrator would | Liberty pairs read back within 1.7 ps at every corner (views of flow/liberty.tcl on release_1_0's layout); GDS against LEF and pin order pass (release_1_0's views) | Liberty pairs within 1.8 ps at every corner on final_recovery's layout (and on release_1_0's); GDS against LEF passes; pin-order views identical to the base's |
+| Scan chain view | chains, order and protocol for chip ATPG | 17 chains, 9,901 flops, matching the routed netlist | 17 chains, 10,305 flops, matching |
+| SLVT share | at most 28% of cells | 0.0% (LVT 18,027, RVT 47,841) | 0.0% (LVT 19,334, RVT 50,162) |
+| Static IR drop | within 2% per rail, each macro at its Liberty power plus 3 mW (44.2 mW for the eight) | 0.68% (4.8 mV), estimate | 0.75% (5.3 mV), estimate |
+| Power | no target; the final at most release 1.0's 62.8 mW | 61.4 mW at the workload, typical corner (estimate) | 60.2 mW (estimate) |
+| Clock-pin slew, typical | at most 60 ps | 26.2 ps worst | 41.9 ps worst |
+| Port-register skew | 5% of the period | 45.6 ps worst (slow corner, window 56.1 ps) | 39.7 ps worst |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; a second draw (`--seed 2`) 30 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100%, 100% |
 | DRC, LVS, routing | clean | 0 router violations; DRC 0 in the judged rules (58 of 288 windows); LVS by tracing, no device deck in ASAP7 | the same |
 | Sign-off | SIGNOFF PASS in both revisions | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed |
@@ -78,19 +74,20 @@ their typical-only views and are estimates.
 
 ## Open items
 
-- The final revision's routed layout fills 61.2% of the free core, over the
-  project's own ceiling of 60% in the floorplan check, which fails on it (the
-  other six items pass). Placement starts at the plan's 55%, and the tree and
-  repair add about 6 points in both revisions (`signoff/pending`).
-- The Liberty views are optimistic at the block's edge: 10 to 37 ps of setup
-  and input hold at the slow corner, and up to 249 ps of output hold, against
-  the routed block (runs/readback.rst, `signoff/pending`).
+- The one clean `make signoff` of release 1.1, and `make release` after it,
+  have not been run. Both builds take most of a working session, so they
+  come first in the next one.
+- CI took 1,446 s on seven cores beside a sign-off run, over its aim of 20
+  minutes. The base's timing-driven global placement is most of it.
+- Hold at the fast corner is thin in both revisions (+6.2 ps and +6.0 ps).
 - The size targets of the specification (about 50,000 and 54,000 instances)
   are not met at the smallest accepted `RATE_ENTRIES`. The locked cell limit
   is not exceeded.
-- Hold at the fast corner is thin in both revisions (+6.2 ps and +6.0 ps).
 - The DRC deck judged 58 of the die's 288 windows in each revision.
-- Two mutants survive in both revisions (`signoff/pending`).
+- Two mutants survive in both revisions, and a third in the final's second
+  draw, whose proof was not decided (`signoff/pending`).
+- The early views read input hold up to 1.8 ps looser than the block, a
+  difference that was not traced.
 
 ## Using the repository
 
@@ -103,16 +100,29 @@ The test command, which CI runs, is
 
     make ci
 
-On a clean checkout of d206606, `.ci/run`, package step included, took
-1,878 s (about 31 minutes) on seven cores of the project's machine, beside
-other runs, and on a5f60d6 1,413 s. Most of it is the two revisions' bench,
-mutant and coverage runs.
-
 It runs `signoff run signoff/cerise_rdoq.toml --only
 lock,design,bench,mutants,coverage` for the final revision (`-D
 revision=final`, on the patched copy) and for the base, the four-state check,
 the base flow through placement with its checks, `signoff run --early` on the
-placed database and the floorplan check. Other targets:
+placed database and the floorplan check. These run side by side in four
+lanes, each with its own log in `build/ci/`: the final's function checks, the
+base's, the four-state check, and the base flow through placement followed by
+the floorplan check, the power-source check and the early run. The first
+three lanes stay off the first of CI's cores, so the flow lane, which is the
+longest, keeps a core for its one-thread parts such as synthesis. The PASS or
+FAIL line of every step follows the logs at the end.
+
+On a clean checkout of d206606, with every step run one after the other,
+`.ci/run`, package step included, took 1,878 s (about 31 minutes) on seven
+cores of the project's machine, beside other runs, and on a5f60d6 1,413 s.
+On three cores of a clean checkout of a2f2ec4, beside other runs, one step
+after the other, the base flow through the early run took 1,300 s of the
+1,962 s and the two function runs 655 s. With the lanes side by side,
+`.ci/run` took 1,446 s (24 minutes) on seven cores of a clean checkout of
+da42628, beside a sign-off run on the other cores. The function lanes ended
+at 360 s, and the flow lane at 1,441 s, of which placement took 900 s.
+
+Other targets:
 
 | Target | What it does |
 |---|---|
@@ -120,10 +130,11 @@ placed database and the floorplan check. Other targets:
 | `make stitch`, `cts`, `groute`, `route`, `eco`, `final` | scan chains, clock trees, global and detailed routing, the ECO round and the final layout with its GDS and picture |
 | `make views` | hand-off views: GDS, LEF, an early and a late Liberty view by corner (`flow/liberty.tcl`), netlist, SPEF, SDC by mode, the pin-order file and the scan chain view |
 | `make ... REVISION=final` | the same stages for the final revision under `build/final/`, from the patched copy of the RTL; its `power` stage is the base's frozen floorplan database (outline, pins, macros, taps and grid) with the final netlist read into it (`flow/frozen.tcl`) |
-| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base` and `final`) with the project's own checks (`make backend-checks`), then `make compare-def`. Once the base's frozen floorplan exists, the two revisions are built side by side on their own cores (`BASE_CPUS`, `FINAL_CPUS`), with logs in `build/signoff_base.log` and `build/signoff_final.log`. Their detailed routes peak near 27 GB each, so they take turns under a lock, each on 14 threads. `make signoff-revision REVISION=...` is one revision's half |
+| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base` and `final`) with the project's own checks (`make backend-checks`: scan shift, SLVT, floorplan, port skew, pin order and the scan chain view) and the read-backs, then `make compare-def`, `make compare-pins` and `make check-base-def`. Once the base's frozen floorplan exists, the two revisions are built side by side on their own cores (`BASE_CPUS`, `FINAL_CPUS`), with logs in `build/signoff_base.log` and `build/signoff_final.log`. Their detailed routes peak near 27 GB each, so they take turns under a lock, each on 14 threads, and the views and clock reports of each revision run three at a time. `make signoff-revision REVISION=...` is one revision's half |
 | `make release` | `signoff run ... --release` on both revisions' layouts, after `make signoff` |
 | `python3 eco/make_cases.py` | regenerates the weighting cases in `eco/cases/` from the reference model |
 | `make compare-def` | compares the two routed DEFs: outline, every pin, every macro and the grid's special wires |
+| `make check-base-def` | holds the base's routed DEF to release 1.0's SHA-256 in `runs/release_1_0_def.sha256` |
 | `make readback`, `readback-timing`, `readback-gds`, `compare-pins` | reads the hand-off views back as chip integration would: the LEF and each corner's Liberty pair (early view for min, late for max) under a top with the specification's budgets against the routed block and its sign-off report, the GDS against the LEF, and the two revisions' pin-order views against each other (`runs/readback.rst`) |
 | `make final-rtl` | applies the final revision's patches in `eco/` to a copy of the RTL and bench |
 | `make -f tests/xcheck/xcheck.mk xcheck` | four-state Icarus run: no control output unknown after reset |
