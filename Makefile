@@ -145,7 +145,7 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for revision in $(REVISIONS); do echo "== $$revision"; \
-	  grep -E '^(SIGNOFF|PASS|FAIL) |: [0-9]+ passed|^check_floorplan|^PORT SKEW|^READBACK|^make.*Error' \
+	  grep -E '^(SIGNOFF|PASS|FAIL) |: [0-9]+ passed|^check_floorplan|^PORT SKEW|^READBACK|^SCAN (SHIFT|VIEW)|^SLVT|^PIN ORDER|^make.*Error' \
 	    $(BUILD_ROOT)/signoff_$$revision.log || true; done; \
 	$(MAKE) --no-print-directory compare-def || status=1; \
 	$(MAKE) --no-print-directory compare-pins || status=1; \
