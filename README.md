@@ -77,8 +77,9 @@ their typical-only views and are estimates.
 - The one clean `make signoff` of release 1.1, and `make release` after it,
   have not been run. Both builds take most of a working session, so they
   come first in the next one.
-- CI took 1,446 s on seven cores beside a sign-off run, over its aim of 20
-  minutes. The base's timing-driven global placement is most of it.
+- CI took 1,439 s on the whole machine, over its aim of 20 minutes. The
+  base's timing-driven global placement (828 s) is most of it, and 14
+  threads in place of 8 gave 787 s, so more threads do not close the gap.
 - Hold at the fast corner is thin in both revisions (+6.2 ps and +6.0 ps).
 - The size targets of the specification (about 50,000 and 54,000 instances)
   are not met at the smallest accepted `RATE_ENTRIES`. The locked cell limit
@@ -118,9 +119,12 @@ cores of the project's machine, beside other runs, and on a5f60d6 1,413 s.
 On three cores of a clean checkout of a2f2ec4, beside other runs, one step
 after the other, the base flow through the early run took 1,300 s of the
 1,962 s and the two function runs 655 s. With the lanes side by side,
-`.ci/run` took 1,446 s (24 minutes) on seven cores of a clean checkout of
-da42628, beside a sign-off run on the other cores. The function lanes ended
-at 360 s, and the flow lane at 1,441 s, of which placement took 900 s.
+`.ci/run` took 1,439 s (24 minutes) on all fifteen cores of the machine,
+alone, on a clean checkout of dfe7d2a, and 1,446 s on seven cores of da42628
+beside a sign-off run. The function lanes end after about 190 s on fifteen
+cores and the flow lane sets the time: synthesis takes about 3 minutes, the
+base's timing-driven global placement 828 s and the early run about 110 s.
+That is over the aim of 20 minutes.
 
 Other targets:
 
