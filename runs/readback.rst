@@ -358,14 +358,42 @@ pair under the top against the routed block (ps, `make readback-timing`):
 The outputs agree to the tenth of a picosecond, hold among them, because the
 early view carries each output's earliest path: `tu_ready` hold in final at
 slow is 199.8 ps in both, where the old view gave 443.4. Input setup reads at
-most 0.2 ps tighter than the block and input hold up to 1.7 ps looser, which
-we have not traced further. The resets agree to 0.2 ps. Their recovery arcs
+most 0.2 ps tighter than the block and input hold up to 1.7 ps looser (see
+below for what we traced of it). The resets agree to 0.2 ps. Their recovery arcs
 hold the delay from the pin to the synchronizers without any clock latency,
 as the block's bound on those wires ignores it, so the one row of
 scripts/readback_known.txt is gone and the table is empty. The block side
 matched the sign-off report at every corner in both revisions (mean
 arrivals, recovery, output setup and output hold, and hold from `scan_in[16]`
 at slow in final, 16.9 ps).
+
+Input hold difference
+~~~~~~~~~~~~~~~~~~~~~
+
+Input hold reads looser under the top than in the block at every input, by 0.7
+to 1.8 ps at slow for the `clk` inputs, 0.4 ps for the `hclk` inputs, and less
+at the faster corners. We read two hold paths of final_recovery's read-back
+at slow (`view_slow.rpt` and `block_slow.rpt`) step by step. Part of the
+difference is the data input's driving cell. At the top, the constraints'
+BUFx2 drives the view's pin capacitance, which is the whole net behind the
+pin, as one load. In the block the same cell drives the RC of that net and
+reaches the pin sooner:
+
+.. code-block:: text
+
+   view    3.450  296.992 ^ cl_v_data[0] (in)
+   block   2.535  296.077 ^ cl_v_data[0] (in)
+   view    1.359  172.266 v ahb_hwdata[10] (in)
+   block   1.152  172.059 v ahb_hwdata[10] (in)
+
+That is 0.92 of the 1.73 ps on `cl_v_data[0]` (view 39.03 ps, block 37.30)
+and 0.21 of the 0.39 ps on `ahb_hwdata[10]` (24.06 and 23.67). The rest,
+0.82 and 0.18 ps, lies on the clock side of the view's hold constraint and
+was not traced. The views correct the clock pins' driver in this way, but
+not the data inputs' drivers. Both parts are well inside the read-back's
+5 ps, and the block's own input hold at fast is 9 ps or more, but a chip
+that reads the early view sees its inputs' hold up to 1.8 ps better than
+they are.
 
 Bad views of the new kind
 ~~~~~~~~~~~~~~~~~~~~~~~~~
