@@ -17,8 +17,10 @@ the final one. Release 1.0 (run release_1_0, commit a0fd382) rebuilt the base
 from a clean checkout and gave the same routed DEF, byte for byte, and the
 same sign-off figures, so the base's figures are those of release 1.0 too.
 final_recovery rebuilt the final revision from its scan-stitched database with
-new clock trees (runs/final_recovery.rst). The one clean `make signoff` of
-release 1.1 has not been run yet, and it must reproduce these figures.
+new clock trees (runs/final_recovery.rst). Release 1.1 (run release_1_1,
+commit a9e5a0c) rebuilt both revisions from a clean checkout with one `make
+signoff` and gave both routed DEFs byte for byte and the same sign-off
+figures, so every figure here is also release 1.1's.
 
 Deliverables
 ------------
@@ -311,8 +313,8 @@ layout, so every figure here is an estimate.
 
 The base's figures come from its whole sign-off in release 1.0 (run
 release_1_0), and its `--release` run gave the same. The final's come from
-the whole sign-off of final_recovery's layout, on which no `--release` run has
-been made. The power and ir checks alone were run again on release 1.0's
+the whole sign-off of final_recovery's layout. Release 1.1's sign-off and
+`--release` run of the same layout gave the same. The power and ir checks alone were run again on release 1.0's
 routed layouts, from a clone of this repository whose build/ was the
 release's build, and gave the same figures and voltage maps as that sign-off.
 That run took 15 minutes on one core for the base and 16 minutes for

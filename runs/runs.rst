@@ -35,6 +35,10 @@ cells without taps. Each run that decided something has its own record beside th
    `final_recovery`_  final, 8413cfe    tree      0.0          0            +400.8        +10.0                      69,119 10,166
    `final_recovery`_  final, 8413cfe    groute    −3.8         −24          +364.0        +10.0         0            69,496 10,202
    `final_recovery`_  final, 8413cfe    routed    +15.8        0            +390.0        +6.7          0        0   69,496 10,202
+   `release_1_1`_     a9e5a0c           groute    −5.5         −11          +403.0        +10.0         0            65,868 9,936
+   `release_1_1`_     a9e5a0c           routed    +20.4        0            +395.3        +6.2          0        0   65,868 9,936
+   `release_1_1`_     final, a9e5a0c    groute    −3.8         −24          +364.0        +10.0         0            69,496 10,202
+   `release_1_1`_     final, a9e5a0c    routed    +15.8        0            +390.0        +6.7          0        0   69,496 10,202
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
@@ -46,3 +50,4 @@ cells without taps. Each run that decided something has its own record beside th
 .. _final_layout: final_layout.rst
 .. _release_1_0: release_1_0.rst
 .. _final_recovery: final_recovery.rst
+.. _release_1_1: release_1_1.rst

@@ -11,42 +11,42 @@ revision and a final revision that adds activity-adaptive distortion
 weighting. Both revisions share one frozen outline, pin placement, macro
 placement and power grid.
 
-![Routed final revision, M1 to M4 and the macro outlines (run final_recovery, commit da42628)](runs/cerise_rdoq_final_routed.png)
+![Routed final revision, M1 to M4 and the macro outlines (run release_1_1, commit a9e5a0c)](runs/cerise_rdoq_final_routed.png)
 
 ## Status of release 1.1
 
-Release 1.1 brings the final revision's routed layout under the project's
-ceiling of 60% of the free core and gives both revisions timing views that a
-chip can sign off with. The base stays as released in release 1.0 (run
-release_1_0, commit a0fd382, runs/release_1_0.rst): its RTL, constraints,
-settings and stage scripts up to the routed database are unchanged, and
-`make signoff` now fails when its routed DEF differs from release 1.0's by
-SHA-256 (runs/release_1_0_def.sha256).
+Release 1.1 is signed off. One `make signoff` on a clean clone of a9e5a0c
+with an empty build folder (run release_1_1, runs/release_1_1.rst) rebuilt
+both revisions to GDS and views in 4 h 55 min and passed as a whole: SIGNOFF
+PASS in both revisions with the record compared, every project check, the
+timing and GDS read-backs, the DEF and pin-order comparisons and the check of
+the base's routed DEF against release 1.0. `make release` then passed in both
+revisions.
 
+- The base stays as released in release 1.0 (run release_1_0, commit
+  a0fd382). Its RTL, constraints, settings and stage scripts up to the routed
+  database are unchanged, its routed DEF has release 1.0's SHA-256
+  (runs/release_1_0_def.sha256), and `make signoff` fails where it does not.
 - The final revision's clock trees take no dummy loads, and each tree buffer
-  with at most eight registers below it is a BUFx4f. The final revision was
-  rebuilt from its scan-stitched database in the run final_recovery
-  (runs/final_recovery.rst): 10,202 um2 of cells, 59.3% of the free core,
-  SIGNOFF PASS with 29 checks, setup +15.8 ps at SS, hold +6.0 ps at FF and
-  60.2 mW at the workload, with every project check passing.
+  with at most eight registers below it is a BUFx4f (runs/final_recovery.rst).
+  Its routed layout fills 59.3% of the free core, under the project's
+  ceiling of 60%, with setup +15.8 ps at SS, hold +6.0 ps at FF and 60.2 mW at
+  the workload (release 1.0: 61.2% and 62.8 mW).
 - The Liberty views are an early and a late view for each corner, written
   from the routed block's own derated timing (flow/liberty.tcl). Their timing
   read-back passes at every corner in both revisions, within 1.8 ps of the
   routed block (runs/readback.rst). A scan chain view joins the hand-off
   views and is checked against the routed netlist.
 
-Release 1.1 is not signed off yet. The project counts a design as signed off
-when one `make signoff` on a clean checkout of one commit with an empty build
-folder gives SIGNOFF PASS in both revisions and every project check passes,
-and that run has not been made for release 1.1. The figures below therefore
-come from two runs: the base from release_1_0, whose routed layout the base of
-release 1.1 must reproduce byte for byte, and the final from final_recovery.
+Every figure below comes from release_1_1 unless its row names another run.
+Its layouts are byte for byte
+those of release_1_0 (base) and final_recovery (final).
 
 ## Targets and results
 
-| Target | Specification | Base (release_1_0) | Final (final_recovery) |
+| Target | Specification | Base (release_1_1) | Final (release_1_1) |
 |---|---|---|---|
-| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +20.4 ps at SS with extracted parasitics (+274.5 TT, +368.1 FF) | +15.8 ps at SS (+262.2 TT, +367.4 FF) |
+| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +20.4 ps at SS with extracted parasitics (+274.5 TT, +368.1 FF) | +15.8 ps at SS (+262.2 TT, +352.1 FF) |
 | `hclk` period | 2000 ps, setup uncertainty 60 ps | +395.3 ps at SS (flow report, extracted) | +390.0 ps at SS (flow report, extracted) |
 | Hold | 8 ps uncertainty | +6.2 ps at FF, +26.1 ps at SS | +6.0 ps at FF, +8.3 ps at SS |
 | Scan shift, 100 MHz | met in the `shift` mode | setup slack +927 ps; all 17 chains flushed on the routed netlist (2,475 bits) | +966 ps; all 17 chains flushed (2,887 bits) |
@@ -56,27 +56,24 @@ release 1.1 must reproduce byte for byte, and the final from final_recovery.
 | Size | about 50,000 instances (base), 54,000 (final) | 60,452 cells synthesized; 65,868 cells and 4,443 taps routed, at `RATE_ENTRIES` 16, the smallest accepted (miss) | 64,210 synthesized (+6.2%, goal 4 to 12%); 69,496 and 4,443 taps routed, 10,202 um2 (goal at most 11,128) |
 | Outline | frozen at base hand-off, about 2.2:1 | die 237.168 x 110.160 um = 26,126 um2 (core 232.848 x 105.840 um) | the same; `[frozen]` outline passed |
 | Utilization, plan's basis | final at 55%, base about 51%; the project's ceiling 60% routed | 52.1% placed, 57.7% routed | 55.3% placed, 59.3% routed |
-| Pins, macros and grid | identical in both revisions | the frozen floorplan database | `[frozen]` pins and pin order passed; DEF comparison against release_1_0's base: 302 pins, 8 macros, 60,502 grid segments and 12 vias identical |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, read back as an integrator would | Liberty pairs read back within 1.7 ps at every corner (views of flow/liberty.tcl on release_1_0's layout); GDS against LEF and pin order pass (release_1_0's views) | Liberty pairs within 1.8 ps at every corner on final_recovery's layout (and on release_1_0's); GDS against LEF passes; pin-order views identical to the base's |
+| Pins, macros and grid | identical in both revisions | the frozen floorplan database | `[frozen]` pins and pin order passed; DEF comparison against the base: 302 pins, 8 macros, 60,502 grid segments and 12 vias identical |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, read back as an integrator would | Liberty pairs read back within 1.7 ps at every corner; GDS against LEF and pin order pass | Liberty pairs within 1.8 ps at every corner; GDS against LEF passes; pin-order views identical to the base's |
 | Scan chain view | chains, order and protocol for chip ATPG | 17 chains, 9,901 flops, matching the routed netlist | 17 chains, 10,305 flops, matching |
 | SLVT share | at most 28% of cells | 0.0% (LVT 18,027, RVT 47,841) | 0.0% (LVT 19,334, RVT 50,162) |
 | Static IR drop | within 2% per rail, each macro at its Liberty power plus 3 mW (44.2 mW for the eight) | 0.68% (4.8 mV), estimate | 0.75% (5.3 mV), estimate |
 | Power | no target; the final at most release 1.0's 62.8 mW | 61.4 mW at the workload, typical corner (estimate) | 60.2 mW (estimate) |
 | Clock-pin slew, typical | at most 60 ps | 26.2 ps worst | 41.9 ps worst |
 | Port-register skew | 5% of the period | 45.6 ps worst (slow corner, window 56.1 ps) | 39.7 ps worst |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; a second draw (`--seed 2`) 30 of 30, 19 of 20 |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; a second draw (`--seed 2`, run on its own before release 1.1) 30 of 30, 19 of 20 with one survivor in control, listed in `signoff/pending` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100%, 100% |
 | DRC, LVS, routing | clean | 0 router violations; DRC 0 in the judged rules (58 of 288 windows); LVS by tracing, no device deck in ASAP7 | the same |
-| Sign-off | SIGNOFF PASS in both revisions | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed |
+| Sign-off | SIGNOFF PASS in both revisions | SIGNOFF PASS, 29 checks passed with the record compared, and the `--release` run the same | SIGNOFF PASS, 30 checks passed, and the `--release` run the same |
 
 Timing, power and IR figures for paths that touch the SRAM macros rest on
 their typical-only views and are estimates.
 
 ## Open items
 
-- The one clean `make signoff` of release 1.1, and `make release` after it,
-  have not been run. Both builds take most of a working session, so they
-  come first in the next one.
 - CI took 1,439 s on the whole machine, over its aim of 20 minutes. The
   base's timing-driven global placement (828 s) is most of it, and 14
   threads in place of 8 gave 787 s, so more threads do not close the gap.
@@ -87,8 +84,12 @@ their typical-only views and are estimates.
 - The DRC deck judged 58 of the die's 288 windows in each revision.
 - Two mutants survive in both revisions, and a third in the final's second
   draw, whose proof was not decided (`signoff/pending`).
-- The early views read input hold up to 1.8 ps looser than the block, a
-  difference that was not traced.
+- The early views read input hold up to 1.8 ps looser than the block at
+  slow, inside the read-back's 5 ps. In the two paths that we read, about
+  half of it is the data inputs' driving cell, which a chip times into the
+  view's pin capacitance as one load and the block into the RC of the net.
+  The views correct this for the clock pins only. The rest, up to 0.8 ps on
+  the clock side, was not traced (runs/readback.rst).
 
 ## Using the repository
 
