@@ -39,8 +39,8 @@ revisions.
   views and is checked against the routed netlist.
 
 Every figure below comes from release_1_1 unless its row names another run.
-Its layouts are byte for byte
-those of release_1_0 (base) and final_recovery (final).
+Its layouts are byte for byte those of release_1_0 (base) and final_recovery
+(final).
 
 ## Targets and results
 
