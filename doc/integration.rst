@@ -258,8 +258,8 @@ After reset the block keeps `tu_ready` low until its first configuration word
 has arrived from `hclk`. The default word is sent by itself once `hresetn`
 has ended, so software writes the registers and `COMMIT` only to change the
 defaults. The coder returns one set of code lengths per lane after each tile
-that it has read, and until a lane has a set it writes the plain quantizer
-levels.
+that it has read. It may wait until that set has been taken before it reads
+the next tile. Until a lane has a set, it writes the plain quantizer levels.
 
 Power
 -----

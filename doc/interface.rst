@@ -85,7 +85,8 @@ stream, but the write side waits for the slowest lane (the bank hold).
 Code-length return
 ------------------
 
-A length is taken where `cl_X_valid` and `cl_X_ready` are both high. A set is
+A length is taken where `cl_X_valid` and `cl_X_ready` are both high. The coder
+may change or withdraw a length that was not taken. A set is
 144 lengths: 48 for state VV, then 48 for VZ, then 48 for ZR, each for
 magnitude or run length 1 to 48, with `cl_X_last` on the 144th. A set whose
 `cl_X_last` comes on another beat, or that reaches 144 beats without it, is
@@ -147,10 +148,8 @@ synchronized reset is asserted, so an address phase in the first cycles after
 
 Bits 1 and 4 to 23 are a copy of the last status word received from `clk`.
 They reset to 0 with `hresetn` and are refreshed by the next status word, which
-`clk` sends whenever one of its fields changes. The time from a change in
-`clk` to `STATUS` is a few synchronizer round trips and is not bounded by this
-interface; the testbench allows 80 `hclk` cycles. The sticky bits clear only with
-`rst_n`.
+`clk` sends whenever one of its fields changes. `STATUS` follows a change in
+`clk` within 80 `hclk` cycles. The sticky bits clear only with `rst_n`.
 
 Requests that meet
 ------------------
@@ -164,6 +163,8 @@ Requests that meet
    `COMMIT` while a word is in flight                  the new committed word is sent when the one in flight is acknowledged
    `COMMIT` while another commit waits                 the later committed word replaces the waiting one; one word is sent
    read of `STATUS` in the cycle of a status update    the old or the new status word, whole; the order is free
+   read in the address phase after a write to it       the written value
+   word arrives while the hold keeps a frame start     the frame start takes it when its first unit leaves the port register
    two words received before one frame start           the later replaces the earlier; only it is applied and counted
    set completes as a tile start reaches rate lookup   used by a tile whose first unit is taken at most 5 cycles (6 in final) before the set's last beat; else it waits
    set completes while no tile is open                 the set becomes active at once and `cl_X_ready` rises

@@ -149,8 +149,8 @@ its own VZ rate, and a trailing run is already priced at the tile's end.
 
 A lane has an active set and a next set. A load fills the next set. A set is
 complete after exactly 144 beats, the last of them marked. A load with any
-other count is discarded, the lane's load-error bit is set, and the next set is
-taken as empty. The next set becomes active, in that lane alone:
+other count is discarded, the lane's load-error bit is set and the active set
+stays in use. The next set becomes active, in that lane alone:
 
 * at the first tile start that reaches the rate-lookup stage after the set is
   complete, and is then used for that whole tile, or
@@ -302,12 +302,12 @@ empty, filling, full or being read. A tile claims its bank at its first word
 write, about 40 cycles after its first unit, not at its tile start. If that
 bank is not empty in any lane, one global hold freezes the write side of all
 four lanes (every pipeline stage, the trellis and the commit) and `tu_ready`
-falls with it, until the bank is empty in every lane. The read streams go on
-during the hold. A slow coder therefore stalls the input and never loses a
+falls with it, until the bank is empty in every lane. `tu_ready` is high again
+at the second `clk` edge after the one that takes the last beat of the awaited
+bank in the last lane to read it. The read streams go on during the hold. A slow coder therefore stalls the input and never loses a
 level. A bank is read in half the cycles that it takes to fill, so with a
 coder that takes a beat every cycle the hold never fires while each tile holds
-at least about half the units of the one before it, less the 40 cycles of the
-write pipeline. The tiles of an 8K frame (2,048 units, and the 1,536 and 1,024
+at least half the units of the one before it. The tiles of an 8K frame (2,048 units, and the 1,536 and 1,024
 units of the last row and column) follow without a gap. A short tile after a
 long one (two tiles of 64 units after one of 1,024) finds its bank still being
 read and holds the input until the coder has read it.
@@ -344,11 +344,16 @@ Unit ``8w`` of a word waits for 31 later units. In a stream with no idle cycles
 this gives 43 cycles from the port to the macro's clock edge in base (port 1,
 relay 1, quantizer 3, distortion 2, rate lookup 2, trellis 1, 31 later units,
 decision register 1, word register 1), and 44 in final. At 84% load with the
-idle cycles spread evenly, the 31 later units take about 37 cycles and the
-worst unit sees about 49. Idle cycles in clusters at that load can push a unit
-past 56 (57 was seen at 81% with random clusters), so the bound is stated for
-spread idle cycles. The drain bounds form 3 at 15 cycles, whatever the input
-does after the last unit.
+idle cycles spread evenly (an idle cycle wherever the units so far would exceed
+84% of the cycles), the 31 later units take at most 37 cycles and the worst
+unit sees 49 (50 in final). The drain bounds form 3 at 15 cycles, whatever the
+input does after the last unit.
+
+The bound does not hold for every unit. Idle cycles in clusters can push a
+unit past 56: a 64-unit tile with 7 to 16 idle cycles among its first 32 units,
+in clusters of 1 to 8, reached its first word write 58 cycles after its first
+unit in base and 60 in final. A unit followed by a pause of the input waits for
+31 later units, so its latency has no bound.
 
 .. table:: Latency in cycles
 
@@ -358,6 +363,7 @@ does after the last unit.
    unit to bank write, no idle cycles             43   44
    unit to bank write, 84% load spread evenly     49   50
    last unit of a tile to bank full               15   16
+   last unit of a tile to its first beat on rd_X  19   20
    first unit accepted to its table read          7    8
    ============================================== ==== =====
 
@@ -374,10 +380,14 @@ with it.
 
 The committed word is sent through a transfer register that stays stable until
 the `clk` side acknowledges it. A commit during a transfer is sent next, and a
-later commit before that replaces it. The `clk` side holds the received word
-and applies it at the next *frame start*: a Y tile start that follows a U or V
-tile, or the first tile after a `clk` reset, because LCEVC signals step widths
-once a picture. The parameters travel with the tile's first unit and each
+later commit before that replaces it. While neither reset is asserted, a
+committed word is held in `clk` within 160 `hclk` cycles of its `COMMIT`. The
+`clk` side holds the received word and applies it at the next *frame start*: a
+Y tile start that follows a U or V tile, or the first tile after a `clk` reset,
+because LCEVC signals step widths once a picture. The frame start takes the
+held word when its first unit leaves the port register. A bank hold can keep
+it there, so a word captured during the hold is applied to that tile. The
+parameters travel with the tile's first unit and each
 pipeline stage takes its own copy as that unit passes, so no unit ever mixes
 two configurations.
 
