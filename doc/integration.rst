@@ -441,9 +441,11 @@ base, and software written for the base, which writes the bit as zero, runs
 unchanged. The weighting is a field of the committed word like any other, so
 it takes effect at a frame start.
 
-The latency limit of 56 cycles holds in both revisions. The tables are read
-one cycle later in the final revision, so a code-length set may end one cycle
-later and still serve a tile.
+In both revisions the latency stays within 56 cycles in the three forms of
+the Cerise-RDOQ specification (section Latency). Idle cycles in clusters, or a
+pause of the input, can delay a unit's bank write beyond 56 cycles in either
+revision. The tables are read one cycle later in the final revision, so a
+code-length set may end one cycle later and still serve a tile.
 
 The final netlist was placed, clocked and routed again, so every timing view
 differs. The chip's timing must be run again with the final revision's views,

@@ -51,7 +51,7 @@ Its layouts are byte for byte those of release_1_0 (base) and final_recovery
 | Hold | 8 ps uncertainty | +6.2 ps at FF, +26.1 ps at SS | +6.0 ps at FF, +8.3 ps at SS |
 | Scan shift, 100 MHz | met in the `shift` mode | setup slack +927 ps; all 17 chains flushed on the routed netlist (2,475 bits) | +966 ps; all 17 chains flushed (2,887 bits) |
 | Throughput | 1000 units per kcycle, no gap between tiles | 1000 (bench `workload`) | 1000 |
-| Latency, port to bank write | at most 56 cycles | 43 gap-free, 49 at 84% spread load, 15 from a tile's last unit to its full bank | 44, 50, 16 |
+| Latency, port to bank write | at most 56 cycles for every unit; the specification states it gap-free, at 84% load with the idle cycles spread evenly, and from a tile's last unit to its full bank | 43 gap-free, 49 at 84% spread load, 15 from a tile's last unit to its full bank; every unit: miss, 58 with clustered idle cycles and no bound after an input pause (measured in RTL simulation of the top level) | 44, 50, 16; every unit: miss, 60 and no bound |
 | Weighting | every level against the model with `CONTROL.WEIGHT_EN` set | not in the base | 6,832 beats of the six weighting cases and 9,232 of the configuration run read with the weighting on, all matching |
 | Size | about 50,000 instances (base), 54,000 (final) | 60,452 cells synthesized; 65,868 cells and 4,443 taps routed, at `RATE_ENTRIES` 16, the smallest accepted (miss) | 64,210 synthesized (+6.2%, goal 4 to 12%); 69,496 and 4,443 taps routed, 10,202 um2 (goal at most 11,128) |
 | Outline | frozen at base hand-off, about 2.2:1 | die 237.168 x 110.160 um = 26,126 um2 (core 232.848 x 105.840 um) | the same; `[frozen]` outline passed |
@@ -74,6 +74,17 @@ their typical-only views and are estimates.
 
 ## Open items
 
+- Latency is not bounded at 56 cycles for every unit, as the requirements
+  ask, and the design is not changed (`signoff/pending`). The bound holds in
+  the three forms that the specification states: a stream with no idle
+  cycles, 84% load with the idle cycles spread evenly, and a tile's last unit
+  to its full bank. Clustered idle cycles pass it. In a case measured in RTL
+  simulation of the top level, two 64-unit tiles fill both banks and the
+  coder is stalled, so the third tile's first word write is seen as the bank
+  hold. That tile of 64 units has 7 to 16 idle cycles among its first 32
+  units, in clusters of 1 to 8, and its first word is written 58 cycles after
+  its first unit in the base and 60 in the final. A unit followed by a pause
+  of the input waits for 31 later units, so its latency has no bound.
 - CI took 1,439 s on the whole machine, over its aim of 20 minutes. The
   base's timing-driven global placement (828 s) is most of it, and 14
   threads in place of 8 gave 787 s, so more threads do not close the gap.
