@@ -127,11 +127,11 @@ function: $(REVISION_FILES)
 early: $(REVISION_FILES)
 	$(SIGNOFF_RUN) --early $(B)/place/$(DESIGN).odb --out $(SIGNOFF_OUT)/$(REVISION)/early
 
-# Whole sign-off of both revisions, each routed layout with the project's own checks and the read-back
-# of its views, then the comparison of their DEFs and pin orders. Once the base's frozen floorplan
-# exists, the two revisions are built side by side on their own cores, and each log goes to the build
-# folder. Their detailed routes take turns (see the route stage). Every part runs whatever another
-# gives, and the target fails if any does.
+# Whole sign-off of both revisions, each with the four-state check of its own RTL, its routed layout with
+# the project's own checks and the read-back of its views, then the comparison of their DEFs and pin
+# orders. Once the base's frozen floorplan exists, the two revisions are built side by side on their own
+# cores, and each log goes to the build folder. Their detailed routes take turns (see the route stage).
+# Every part runs whatever another gives, and the target fails if any does.
 REVISIONS = base final
 SIGNOFF_CPUS_base ?= $(BASE_CPUS)
 SIGNOFF_CPUS_final ?= $(FINAL_CPUS)
@@ -145,7 +145,7 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for revision in $(REVISIONS); do echo "== $$revision"; \
-	  grep -E '^(SIGNOFF|PASS|FAIL) |: [0-9]+ passed|^check_floorplan|^PORT SKEW|^READBACK|^SCAN (SHIFT|VIEW)|^SLVT|^PIN ORDER|^make.*Error' \
+	  grep -E '^(SIGNOFF|PASS|FAIL) |: [0-9]+ passed|^check_floorplan|^PORT SKEW|^READBACK|^SCAN (SHIFT|VIEW)|^SLVT|^PIN ORDER|^XCHECK (PASS|FAIL) [a-z]+ revision|^make.*Error' \
 	    $(BUILD_ROOT)/signoff_$$revision.log || true; done; \
 	$(MAKE) --no-print-directory compare-def || status=1; \
 	$(MAKE) --no-print-directory compare-pins || status=1; \
@@ -156,7 +156,7 @@ VIEW_JOBS ?= 3
 signoff-revision: $(REVISION_FILES) final
 	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) views clock-reports
 	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(REVISION)/full || status=1; \
-	  $(MAKE) --no-print-directory -k backend-checks readback-timing readback-gds || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k xcheck backend-checks readback-timing readback-gds || status=1; exit $$status
 
 # The release bars on both revisions' layouts, once make signoff has built them
 release:
@@ -180,9 +180,11 @@ check-base-def:
 	else echo "BASE DEF FAIL: SHA-256 of $(BUILD_ROOT)/base/final/$(DESIGN).def is '$$actual', release 1.0's is '$$expected'"; \
 	  exit 1; fi
 
-# Continuous integration. The two revisions' function checks, the four-state check and the base flow
-# through placement run side by side, each with its own log in build/ci, and the flow's checks follow
-# placement in its lane. Every step leaves its exit status in a file, and a step without one fails.
+# Continuous integration. Three lanes run side by side: each revision's function checks followed by
+# the four-state check of its RTL, and the base flow through placement followed by the flow's checks.
+# Every step has its own log in build/ci and leaves its exit status in a file, and a step without one
+# fails. The final's four-state check follows its function checks in one lane, because both make the
+# patched copy of the RTL.
 # The checks stay off the first of the flow's cores, so the flow, the longest lane, keeps a core for its
 # one-thread parts such as synthesis.
 CI_CHECK_CPUS = $(shell python3 -c 'import sys; cores = [core for part in sys.argv[1].split(",") \
@@ -194,11 +196,12 @@ ci:
 	  echo "ci: $$name $$([ $$status -eq 0 ] && echo passed || echo failed) at $$SECONDS s" >&3; \
 	  return $$status; }; \
 	checks="taskset -c $(CI_CHECK_CPUS) $(MAKE) --no-print-directory"; flow="$(MAKE) --no-print-directory"; \
-	echo "ci: function final, function and xcheck on cores $(CI_CHECK_CPUS), the flow on $(FLOW_CPUS)," \
-	  "side by side, logs in $$logs"; \
-	step function-final $$checks function REVISION=final > $$logs/function-final.log 2>&1 & \
-	step function $$checks function > $$logs/function.log 2>&1 & \
-	step xcheck $$checks xcheck > $$logs/xcheck.log 2>&1 & \
+	echo "ci: function and xcheck of the final and of the base on cores $(CI_CHECK_CPUS), the flow on" \
+	  "$(FLOW_CPUS), side by side, logs in $$logs"; \
+	{ step function-final $$checks function REVISION=final > $$logs/function-final.log 2>&1 || true; \
+	  step xcheck-final $$checks xcheck REVISION=final > $$logs/xcheck-final.log 2>&1; } & \
+	{ step function $$checks function > $$logs/function.log 2>&1 || true; \
+	  step xcheck $$checks xcheck > $$logs/xcheck.log 2>&1; } & \
 	{ if step place $$flow place; then \
 	    for check in check-floorplan check-power-sources early; do step $$check $$flow $$check || true; done; \
 	  else \
@@ -206,9 +209,9 @@ ci:
 	      echo "not run: no placed database" > $$logs/$$check.status; done; \
 	  fi; } > $$logs/flow.log 2>&1 & \
 	wait; \
-	for lane in function-final function xcheck flow; do echo "== $$lane"; cat $$logs/$$lane.log || true; done; \
+	for log in function-final xcheck-final function xcheck flow; do echo "== $$log"; cat $$logs/$$log.log || true; done; \
 	failed=0; \
-	for step in "function final" function xcheck place check-floorplan check-power-sources early; do \
+	for step in "function final" "xcheck final" function xcheck place check-floorplan check-power-sources early; do \
 	  status=$$(cat $$logs/$${step/ /-}.status 2>/dev/null || echo "not run: no exit status"); \
 	  if [ "$$status" = 0 ]; then echo "CI PASS $$step"; \
 	  else echo "CI FAIL $$step$$([ -z "$${status//[0-9]/}" ] || echo " ($$status)")"; failed=1; fi; \
@@ -217,7 +220,7 @@ ci:
 clean:
 	rm -rf $(B)
 
--include tests/xcheck/xcheck.mk
+include tests/xcheck/xcheck.mk
 include flow/backend.mk
 include flow/readback.mk
 include eco/eco.mk

@@ -187,6 +187,25 @@ module cerise_xcheck_tb;
     end
   endtask
 
+  // AHB-Lite read, with the data taken in the middle of its data phase
+  task ahb_read(input [11:0] address, output [31:0] data);
+    begin
+      @(negedge hclk);
+      ahb_hsel = 1'b1;
+      ahb_haddr = address;
+      ahb_htrans = 2'd2;
+      ahb_hwrite = 1'b0;
+      @(posedge hclk);
+      while (ahb_hready !== 1'b1) @(posedge hclk);
+      @(negedge hclk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'd0;
+      data = ahb_hrdata;
+      @(posedge hclk);
+      while (ahb_hready !== 1'b1) @(posedge hclk);
+    end
+  endtask
+
   // One set of 144 code lengths on every lane
   integer beat;
 
@@ -205,6 +224,10 @@ module cerise_xcheck_tb;
       cl_last = 1'b0;
     end
   endtask
+
+  // Register values read back
+  reg [31:0] id_value;
+  reg [31:0] control_value;
 
   // Units of one tile, offered every cycle
   integer unit;
@@ -247,9 +270,15 @@ module cerise_xcheck_tb;
     rst_n = 1'b1;
     hresetn = 1'b1;
 
-    // A short burst: configuration, tables, two tiles, read by a ready coder
+    // A short burst: configuration, tables, two tiles, read by a ready coder.
+    // CONTROL bit 1 turns on the final revision's weighting, so that its weight
+    // path runs in the burst. The base ignores the bit.
+    ahb_write(12'h004, 32'h3);
     ahb_write(12'h018, 32'd20);
     ahb_write(12'h020, 32'd1);
+    ahb_read(12'h000, id_value);
+    ahb_read(12'h004, control_value);
+    $display("XCHECK ID 0x%08h, CONTROL 0x%08h", id_value, control_value);
     send_lengths;
     fork
       begin

@@ -18,10 +18,10 @@ placement and power grid.
 Release 1.1 is signed off. One `make signoff` on a clean clone of a9e5a0c
 with an empty build folder (run release_1_1, runs/release_1_1.rst) rebuilt
 both revisions to GDS and views in 4 h 55 min and passed as a whole: SIGNOFF
-PASS in both revisions with the record compared, every project check, the
-timing and GDS read-backs, the DEF and pin-order comparisons and the check of
-the base's routed DEF against release 1.0. `make release` then passed in both
-revisions.
+PASS in both revisions with the record compared, every project check that
+`make signoff` then ran, the timing and GDS read-backs, the DEF and
+pin-order comparisons and the check of the base's routed DEF against release
+1.0. `make release` then passed in both revisions.
 
 - The base stays as released in release 1.0 (run release_1_0, commit
   a0fd382). Its RTL, constraints, settings and stage scripts up to the routed
@@ -85,6 +85,10 @@ their typical-only views and are estimates.
   units, in clusters of 1 to 8, and its first word is written 58 cycles after
   its first unit in the base and 60 in the final. A unit followed by a pause
   of the input waits for 31 later units, so its latency has no bound.
+- The four-state check of each revision's RTL is part of `make signoff`,
+  but release_1_1's `make signoff` did not include it, and no `make signoff`
+  has run it since. Run on its own, it passes on the RTL of both revisions
+  (runs/project_checks.rst).
 - CI took 1,439 s on the whole machine, over its aim of 20 minutes. The
   base's timing-driven global placement (828 s) is most of it, and 14
   threads in place of 8 gave 787 s, so more threads do not close the gap.
@@ -115,15 +119,18 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/cerise_rdoq.toml --only
 lock,design,bench,mutants,coverage` for the final revision (`-D
-revision=final`, on the patched copy) and for the base, the four-state check,
-the base flow through placement with its checks, `signoff run --early` on the
-placed database and the floorplan check. These run side by side in four
-lanes, each with its own log in `build/ci/`: the final's function checks, the
-base's, the four-state check, and the base flow through placement followed by
-the floorplan check, the power-source check and the early run. The first
-three lanes stay off the first of CI's cores, so the flow lane, which is the
-longest, keeps a core for its one-thread parts such as synthesis. The PASS or
-FAIL line of every step follows the logs at the end.
+revision=final`, on the patched copy) and for the base, the four-state check
+of each revision's RTL, the base flow through placement with its checks,
+`signoff run --early` on the placed database and the floorplan check. These
+run side by side in three lanes, with a log for each step in `build/ci/`: the
+final's function checks followed by its four-state check, the same for the
+base, and the base flow through placement followed by the floorplan check,
+the power-source check and the early run. The first two lanes stay off the
+first of CI's cores, so the flow lane, which is the longest, keeps a core for
+its one-thread parts such as synthesis. The PASS or FAIL line of every step
+(`function final`, `xcheck final`, `function`, `xcheck`, `place`,
+`check-floorplan`, `check-power-sources` and `early`) follows the logs at the
+end.
 
 On a clean checkout of d206606, with every step run one after the other,
 `.ci/run`, package step included, took 1,878 s (about 31 minutes) on seven
@@ -146,14 +153,14 @@ Other targets:
 | `make stitch`, `cts`, `groute`, `route`, `eco`, `final` | scan chains, clock trees, global and detailed routing, the ECO round and the final layout with its GDS and picture |
 | `make views` | hand-off views: GDS, LEF, an early and a late Liberty view by corner (`flow/liberty.tcl`), netlist, SPEF, SDC by mode, the pin-order file and the scan chain view |
 | `make ... REVISION=final` | the same stages for the final revision under `build/final/`, from the patched copy of the RTL; its `power` stage is the base's frozen floorplan database (outline, pins, macros, taps and grid) with the final netlist read into it (`flow/frozen.tcl`) |
-| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base` and `final`) with the project's own checks (`make backend-checks`: scan shift, SLVT, floorplan, port skew, pin order and the scan chain view) and the read-backs, then `make compare-def`, `make compare-pins` and `make check-base-def`. Once the base's frozen floorplan exists, the two revisions are built side by side on their own cores (`BASE_CPUS`, `FINAL_CPUS`), with logs in `build/signoff_base.log` and `build/signoff_final.log`. Their detailed routes peak near 27 GB each, so they take turns under a lock, each on 14 threads, and the views and clock reports of each revision run three at a time. `make signoff-revision REVISION=...` is one revision's half |
+| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base` and `final`) with the project's own checks (`make xcheck`, the four-state check of the revision's own RTL, and `make backend-checks`: scan shift, SLVT, floorplan, port skew, pin order and the scan chain view) and the read-backs, then `make compare-def`, `make compare-pins` and `make check-base-def`. Once the base's frozen floorplan exists, the two revisions are built side by side on their own cores (`BASE_CPUS`, `FINAL_CPUS`), with logs in `build/signoff_base.log` and `build/signoff_final.log`. Their detailed routes peak near 27 GB each, so they take turns under a lock, each on 14 threads, and the views and clock reports of each revision run three at a time. `make signoff-revision REVISION=...` is one revision's half |
 | `make release` | `signoff run ... --release` on both revisions' layouts, after `make signoff` |
 | `python3 eco/make_cases.py` | regenerates the weighting cases in `eco/cases/` from the reference model |
 | `make compare-def` | compares the two routed DEFs: outline, every pin, every macro and the grid's special wires |
 | `make check-base-def` | holds the base's routed DEF to release 1.0's SHA-256 in `runs/release_1_0_def.sha256` |
 | `make readback`, `readback-timing`, `readback-gds`, `compare-pins` | reads the hand-off views back as chip integration would: the LEF and each corner's Liberty pair (early view for min, late for max) under a top with the specification's budgets against the routed block and its sign-off report, the GDS against the LEF, and the two revisions' pin-order views against each other (`runs/readback.rst`) |
 | `make final-rtl` | applies the final revision's patches in `eco/` to a copy of the RTL and bench |
-| `make -f tests/xcheck/xcheck.mk xcheck` | four-state Icarus run: no control output unknown after reset |
+| `make xcheck`, `make xcheck REVISION=final` | four-state Icarus run of the revision's own RTL (the final's from its patched copy): no control output unknown after reset. Its last line is `XCHECK PASS` or `XCHECK FAIL` with the revision, and its log is in `build/REVISION/xcheck/` |
 | `python3 model/gen_cases.py` | regenerates the directed vectors in `tests/cases/` from the reference model |
 
 The block is flat, so there is no flat timing across a hierarchy to check: the
