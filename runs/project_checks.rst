@@ -331,3 +331,110 @@ run again against the rebuilt base's DEF, still failed on exactly their one item
    grid: nets VDD, VSS in base and VDD, VSS in final, 60502 and 60502 wire segments, 12 vias, 0 differences
    outline: units 1000 and 1000, die ( 0 0 ) ( 237168 110160 ) and ( 0 0 ) ( 237168 110160 ), 0 differences
    DEF COMPARE PASS
+
+Four-state check of both revisions
+----------------------------------
+
+tests/xcheck/ simulates one revision's RTL in Icarus Verilog 13.0 from
+unknown state, with both resets at their minimum lengths and then a burst of
+two tiles. `make xcheck` takes the base's files from design.json, and `make
+xcheck REVISION=final` takes the final's from designs/final.json, which names
+the patched copy under build/final/rtl that `make final-rtl` writes first.
+The bench writes `CONTROL` with both enables set, so the final's weighting
+runs in the burst, and reads back `ID` and `CONTROL`, so each log shows the
+revision that was simulated. We ran it on the RTL of commit f0242ae, pinned to
+cores 12 to 14. Each run took about a second.
+
+The broken inputs are copies of each revision's RTL files with the reset of
+`rd_last` removed from the bank control, so every lane's `rd_X_last` has no
+value after reset until its first beat. build/xcheck_bad/make_bad.sh wrote
+them, with a file list for each revision. The bench's own injection
+(``XCHECK_DEFINES=-DXCHECK_INJECT_X``) forces `tu_ready` to X for 3 ns. A
+missing file and an empty file list stand for a check that can't run.
+
+.. table:: Four-state verdicts (exit code of make, 0 for a pass, 2 for a failure)
+
+   ======== ===================================================== ======= ====
+   Revision Input                                                 Verdict Exit
+   ======== ===================================================== ======= ====
+   base     the files of design.json                              PASS    0
+   base     the same with the reset of `rd_last` removed          FAIL    2
+   base     `tu_ready` forced to X for 3 ns                       FAIL    2
+   base     cerise_trellis.sv replaced by a file that is missing  FAIL    2
+   base     an empty file list                                    FAIL    2
+   final    the patched files of designs/final.json               PASS    0
+   final    the same with the reset of `rd_last` removed          FAIL    2
+   final    `tu_ready` forced to X for 3 ns                       FAIL    2
+   ======== ===================================================== ======= ====
+
+The good runs::
+
+   make xcheck
+   XCHECK all control outputs known from edge 4 of either clock
+   XCHECK ID 0x43524401, CONTROL 0x00000001
+   XCHECK 384 beats of 8 tiles read
+   XCHECK PASS
+   XCHECK PASS base revision: no control output unknown after reset (17 RTL files, log in build/base/xcheck)
+
+   make xcheck REVISION=final
+   XCHECK all control outputs known from edge 4 of either clock
+   XCHECK ID 0x43524402, CONTROL 0x00000003
+   XCHECK 384 beats of 8 tiles read
+   XCHECK PASS
+   XCHECK PASS final revision: no control output unknown after reset (18 RTL files, log in build/final/xcheck)
+
+The broken copies, each reported from the first edge after the minimum reset
+lengths until the lanes' first beats::
+
+   make xcheck XCHECK_RTL="$(cat build/xcheck_bad/base/files.txt)" XCHECK_OUT=build/xcheck_bad/base/out
+   XCHECK all control outputs known from edge -1 of either clock
+   XCHECK FAIL rd_X_last unknown at 18.513 ns
+   ...
+   XCHECK FAIL 387 misses
+   XCHECK FAIL base revision: 387 misses (17 RTL files, log in build/xcheck_bad/base/out)
+
+   make xcheck REVISION=final XCHECK_RTL="$(cat build/xcheck_bad/final/files.txt)" XCHECK_OUT=build/xcheck_bad/final/out
+   XCHECK all control outputs known from edge -1 of either clock
+   XCHECK FAIL rd_X_last unknown at 18.513 ns
+   ...
+   XCHECK ID 0x43524402, CONTROL 0x00000003
+   XCHECK FAIL 388 misses
+   XCHECK FAIL final revision: 388 misses (18 RTL files, log in build/xcheck_bad/final/out)
+
+The injected X and the inputs that can't run::
+
+   make xcheck REVISION=final XCHECK_DEFINES=-DXCHECK_INJECT_X XCHECK_OUT=build/xcheck_bad/final/inject
+   XCHECK FAIL tu_ready unknown at 403.300 ns
+   ...
+   XCHECK FAIL final revision: 5 misses (18 RTL files, log in build/xcheck_bad/final/inject)
+
+   make xcheck XCHECK_RTL="(design.json's files, rtl/cerise_trellis.sv replaced by build/xcheck_bad/none.sv)" XCHECK_OUT=build/xcheck_bad/base/missing
+   build/xcheck_bad/none.sv: No such file or directory
+   XCHECK FAIL base revision: the RTL does not compile in Icarus (17 RTL files, log in build/xcheck_bad/base/missing)
+
+   make xcheck XCHECK_RTL= XCHECK_OUT=build/xcheck_bad/base/empty
+   XCHECK FAIL base revision: no RTL files in design.json (0 RTL files, log in build/xcheck_bad/base/empty)
+
+The base's injection gave the same five misses and ``XCHECK FAIL base
+revision: 5 misses``.
+
+`make ci` was tried twice with every step but the four-state checks replaced
+by a stand-in that returns at once (build/try/stubmake, given as ``MAKE``,
+with ``BUILD_ROOT=build/try/ciroot``). In the first run the stand-in failed the
+final's function checks, and the four-state check in the same lane still ran:
+``CI FAIL function final``, ``CI PASS xcheck final`` and ``CI PASS xcheck``.
+The second run, with the injection, gave ``CI FAIL xcheck final`` and ``CI
+FAIL xcheck``, and make's exit code was 2 in both.
+
+Not checked:
+
+- `make signoff` was not run, so the check has not yet run inside
+  `signoff-revision`. The summary's pattern was tried on the verdict lines
+  above and shows only the two lines with the revision.
+- A simulation that ends without a verdict line, or that passes the 300 s
+  time-out, was not provoked.
+- The bench asserts both resets together, once. Each reset alone is left to
+  the top-level testbench.
+- The bench connects every port of the top by name. The two revisions have
+  the same ports, so every control output of each is checked, but an output
+  added to a revision would stay unchecked until the bench connects it.
