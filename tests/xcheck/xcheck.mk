@@ -1,4 +1,7 @@
 # Four-state simulation in Icarus of each revision's own RTL, as its design description lists it
+ifeq ($(origin B),undefined)
+$(error tests/xcheck/xcheck.mk takes the revision's files and build folder from the Makefile: run make xcheck)
+endif
 XCHECK_OUT ?= $(B)/xcheck
 XCHECK_DEFINES ?=
 XCHECK_RTL ?= $(RTL_FILES)
