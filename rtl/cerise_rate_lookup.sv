@@ -148,7 +148,9 @@ module cerise_rate_lookup #(
     end
   end
 
-  assign swap_at_start = !hold && p_valid && p_first;
+  // A first unit that the hold keeps in front of the read has not read the
+  // tables yet, so a set that completes in the hold may still swap for its tile.
+  assign swap_at_start = (!hold && p_valid && p_first) || (hold && d_valid && d_first);
   assign lookup_idle = !tile_open && !read_advance;
 
   // Units still ahead of this one on the way to the trellis
