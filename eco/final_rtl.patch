@@ -338,7 +338,7 @@ diff -ruN a/rtl/cerise_lane.sv b/rtl/cerise_lane.sv
  module cerise_lane #(
    parameter int RATE_ENTRIES = 32
  ) (
-@@ -21,6 +21,7 @@
+@@ -22,6 +22,7 @@
    input  logic [3:0]  u_shift,
    input  logic [7:0]  u_lambda,
    input  logic        u_rdoq,
@@ -346,7 +346,7 @@ diff -ruN a/rtl/cerise_lane.sv b/rtl/cerise_lane.sv
  
    input  logic        cl_valid,
    output logic        cl_ready,
-@@ -52,6 +53,7 @@
+@@ -53,6 +54,7 @@
    logic [3:0]  q_shift;
    logic [7:0]  q_lambda;
    logic        q_rdoq;
@@ -354,7 +354,7 @@ diff -ruN a/rtl/cerise_lane.sv b/rtl/cerise_lane.sv
  
    cerise_quantizer u_quantizer (
      .clk           (clk),
-@@ -67,6 +69,7 @@
+@@ -68,6 +70,7 @@
      .u_shift       (u_shift),
      .u_lambda      (u_lambda),
      .u_rdoq        (u_rdoq),
@@ -362,7 +362,7 @@ diff -ruN a/rtl/cerise_lane.sv b/rtl/cerise_lane.sv
      .q_valid       (q_valid),
      .q_first       (q_first),
      .q_last        (q_last),
-@@ -78,14 +81,11 @@
+@@ -79,14 +82,11 @@
      .q_magnitude   (q_magnitude),
      .q_shift       (q_shift),
      .q_lambda      (q_lambda),
@@ -379,7 +379,7 @@ diff -ruN a/rtl/cerise_lane.sv b/rtl/cerise_lane.sv
    logic        d_valid;
    logic        d_first;
    logic        d_last;
-@@ -99,6 +99,8 @@
+@@ -100,6 +100,8 @@
    logic        d_clipped_zero;
    logic [7:0]  d_lambda;
    logic        d_rdoq;
@@ -388,7 +388,7 @@ diff -ruN a/rtl/cerise_lane.sv b/rtl/cerise_lane.sv
  
    cerise_distortion u_distortion (
      .clk                (clk),
-@@ -117,10 +119,7 @@
+@@ -118,10 +120,7 @@
      .q_shift            (q_shift),
      .q_lambda           (q_lambda),
      .q_rdoq             (q_rdoq),
@@ -400,7 +400,7 @@ diff -ruN a/rtl/cerise_lane.sv b/rtl/cerise_lane.sv
      .d_valid            (d_valid),
      .d_first            (d_first),
      .d_last             (d_last),
-@@ -133,7 +132,58 @@
+@@ -134,7 +133,58 @@
      .d_clipped_below    (d_clipped_below),
      .d_clipped_zero     (d_clipped_zero),
      .d_lambda           (d_lambda),
@@ -460,7 +460,7 @@ diff -ruN a/rtl/cerise_lane.sv b/rtl/cerise_lane.sv
    );
  
    // Rate tables
-@@ -191,23 +241,23 @@
+@@ -193,23 +243,23 @@
      .reset              (reset),
      .test_enable        (test_enable),
      .hold               (hold),
@@ -627,7 +627,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
    );
  
    // Lanes and banks
-@@ -275,6 +277,7 @@
+@@ -276,6 +278,7 @@
      .u_shift       (u_shift[0]),
      .u_lambda      (u_lambda[0]),
      .u_rdoq        (u_rdoq[0]),
@@ -635,7 +635,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
      .cl_valid      (cl_valid[0]),
      .cl_ready      (cl_ready[0]),
      .cl_data       (cl_data[0]),
-@@ -303,6 +306,7 @@
+@@ -305,6 +308,7 @@
      .u_shift       (u_shift[1]),
      .u_lambda      (u_lambda[1]),
      .u_rdoq        (u_rdoq[1]),
@@ -643,7 +643,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
      .cl_valid      (cl_valid[1]),
      .cl_ready      (cl_ready[1]),
      .cl_data       (cl_data[1]),
-@@ -331,6 +335,7 @@
+@@ -334,6 +338,7 @@
      .u_shift       (u_shift[2]),
      .u_lambda      (u_lambda[2]),
      .u_rdoq        (u_rdoq[2]),
@@ -651,7 +651,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
      .cl_valid      (cl_valid[2]),
      .cl_ready      (cl_ready[2]),
      .cl_data       (cl_data[2]),
-@@ -359,6 +364,7 @@
+@@ -363,6 +368,7 @@
      .u_shift       (u_shift[3]),
      .u_lambda      (u_lambda[3]),
      .u_rdoq        (u_rdoq[3]),

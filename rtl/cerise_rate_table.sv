@@ -5,7 +5,8 @@
 // lengths. Beats are counted at the port and written a cycle later from an
 // input register, which keeps the port's input delay off the table logic. A
 // complete set is copied into the active set through one clock gate at a tile
-// start or while no tile is open, and until then the port is not ready.
+// start or while no tile is open, and until then the port is not ready, except
+// in the bank hold, where a new set's first beat discards the waiting set.
 module cerise_rate_table #(
   parameter int RATE_ENTRIES = 32
 ) (
@@ -19,6 +20,7 @@ module cerise_rate_table #(
   output logic                         cl_ready,
   output logic                         load_err,
 
+  input  logic                         hold_next,
   input  logic                         swap_at_start,
   input  logic                         lookup_idle,
 
@@ -186,12 +188,16 @@ module cerise_rate_table #(
   end
 
   // Swap
+  // The bank hold can wait for a coder that reads on only once its lengths are
+  // taken, so in the hold the port stays ready with a set waiting. A first beat
+  // taken then discards the waiting set, unless that set swaps in the same
+  // cycle, before the beat reaches the entries.
   logic waiting;
   logic swap;
   logic next_waiting;
 
   assign swap = waiting && (swap_at_start || lookup_idle);
-  assign next_waiting = (waiting && !swap) || (take && final_beat);
+  assign next_waiting = (waiting && !swap && !take) || (take && final_beat);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -203,7 +209,7 @@ module cerise_rate_table #(
     end else begin
       beat_valid <= take;
       waiting <= next_waiting;
-      cl_ready <= !next_waiting;
+      cl_ready <= !next_waiting || hold_next;
       active_valid <= active_valid || swap;
       load_err <= load_err || (take && cl_last && !final_beat);
     end
