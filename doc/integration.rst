@@ -259,7 +259,8 @@ has arrived from `hclk`. The default word is sent by itself once `hresetn`
 has ended, so software writes the registers and `COMMIT` only to change the
 defaults. The coder returns one set of code lengths per lane after each tile
 that it has read. It may wait until that set has been taken before it reads
-the next tile. Until a lane has a set, it writes the plain quantizer levels.
+the next tile, because `cl_X_ready` stays high during the bank hold. A set
+sent during the hold while an earlier set still waits replaces that set. Until a lane has a set, it writes the plain quantizer levels.
 
 Power
 -----

@@ -156,7 +156,11 @@ stays in use. The next set becomes active, in that lane alone:
   complete, and is then used for that whole tile, or
 * at once, while no tile is open in the lane's rate-lookup and trellis stages
   (after a tile's last unit has passed the trellis and before the next tile's
-  first unit reaches the rate lookup).
+  first unit reaches the rate lookup), or
+* at once, in a cycle of the bank hold in which a tile's first unit waits in
+  the stage just in front of the rate lookup (the last distortion register in
+  base, the weighting register in final). That unit has not read the tables, so
+  its whole tile uses the set.
 
 The code lengths pass a register at the lane's input, so a set is complete one
 cycle after its last beat is taken, and the first unit of a tile reads the
@@ -165,10 +169,19 @@ tables 7 cycles after it is accepted. A set whose last beat is taken in cycle
 ``c - 5`` or later (``c - 6`` in final, whose weighting stage comes first),
 if no other tile is open. A first unit that the bank hold keeps in front of
 the rate lookup has not entered it, so a set that completes during the hold
-is used by that tile.
+is used by that tile, unless a later load discards it first.
 
-While a complete set waits for its swap, `cl_X_ready` is low, so a new load can
-never overwrite a set that is about to become active. A lane with no active
+Outside the bank hold, `cl_X_ready` is low while a complete set waits for its
+swap, so a new load never overwrites a set that is about to become active. In
+the bank hold `cl_X_ready` is high, because the hold may wait for a coder that
+returns a tile's code lengths before it reads on. A length taken in the hold
+while a complete set waits starts a new load and discards the waiting set,
+which is never used (a set that swaps in that same cycle is taken whole
+first). The new load becomes active by the rules above once it is complete,
+and a discard sets no error bit. A discard can only happen while the hold
+keeps a tile open in the rate-lookup and trellis stages with no first unit
+just in front of the rate lookup, since otherwise the waiting set has already
+become active. A lane with no active
 set since its reset, or a tile with RDOQ disabled, writes L for every
 coefficient (signed as below).
 
