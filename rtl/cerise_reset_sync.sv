@@ -1,5 +1,6 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges.
-// In scan mode the pin drives the reset directly, so the tester controls it.
+// Reset synchronizer: set by the pin, and asserted and released at a clock
+// edge by a plain third stage. In scan mode the pin drives the reset directly,
+// so the tester controls it.
 module cerise_reset_sync (
   input  logic clk,
   input  logic reset_n,
@@ -9,6 +10,7 @@ module cerise_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic third_stage;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -20,6 +22,11 @@ module cerise_reset_sync (
     end
   end
 
-  assign reset = scan_mode ? !reset_n : second_stage;
+  // On assertion it samples an asynchronous set, with nearly a cycle to resolve
+  always_ff @(posedge clk) begin
+    third_stage <= second_stage;
+  end
+
+  assign reset = scan_mode ? !reset_n : third_stage;
 
 endmodule
