@@ -3,7 +3,7 @@ Final revision: activity-adaptive distortion weighting. Applied by make final-rt
 diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
 --- a/rtl/cerise_ahb_slave.sv
 +++ b/rtl/cerise_ahb_slave.sv
-@@ -19,13 +19,13 @@
+@@ -20,13 +20,13 @@
    output logic        ahb_hresp,
    output logic [31:0] ahb_hrdata,
  
@@ -19,7 +19,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
  
    localparam logic [3:0] ID       = 4'd0;
    localparam logic [3:0] CONTROL  = 4'd1;
-@@ -62,6 +62,7 @@
+@@ -90,6 +90,7 @@
  
    // Register file
    logic        rdoq_enable;
@@ -27,7 +27,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
    logic [11:0] step_y;
    logic [11:0] step_u;
    logic [11:0] step_v;
-@@ -81,6 +82,7 @@
+@@ -109,6 +110,7 @@
  
    always_ff @(posedge field_clk[CONTROL]) begin
      rdoq_enable <= reset | ahb_hwdata[0];
@@ -35,7 +35,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
    end
  
    always_ff @(posedge field_clk[STEP_Y]) begin
-@@ -107,7 +109,7 @@
+@@ -135,7 +137,7 @@
      dshift <= reset ? 12'h444 : ahb_hwdata[11:0];
    end
  
@@ -44,9 +44,9 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
  
    // Read select
    // The read data register is loaded at the end of the address phase, the
-@@ -118,7 +120,7 @@
+@@ -146,7 +148,7 @@
    always_comb begin
-     case (ahb_haddr[5:2])
+     case (start_index)
        ID:       read_value = ID_VALUE;
 -      CONTROL:  read_value = {31'd0, write_strobe[CONTROL] ? ahb_hwdata[0] : rdoq_enable};
 +      CONTROL:  read_value = {30'd0, write_strobe[CONTROL] ? ahb_hwdata[1:0] : {weight_enable, rdoq_enable}};
@@ -585,7 +585,7 @@ diff -ruN a/rtl/cerise_rate_lookup.sv b/rtl/cerise_rate_lookup.sv
 diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
 --- a/rtl/cerise_rdoq.sv
 +++ b/rtl/cerise_rdoq.sv
-@@ -119,12 +119,12 @@
+@@ -122,12 +122,12 @@
    end
  
    // Configuration crossing
@@ -600,7 +600,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
    logic        acknowledge;
    logic        word_needed;
    logic        status_request;
-@@ -135,7 +135,7 @@
+@@ -138,7 +138,7 @@
    logic [3:0]  load_err;
    logic        word_received;
    logic        held;
@@ -609,7 +609,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
  
    cerise_ahb_slave u_ahb (
      .hclk          (hclk),
-@@ -205,6 +205,7 @@
+@@ -209,6 +209,7 @@
    logic [3:0][3:0]  u_shift;
    logic [3:0][7:0]  u_lambda;
    logic [3:0]       u_rdoq;
@@ -617,7 +617,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
  
    cerise_input u_input (
      .clk           (clk),
-@@ -235,7 +236,8 @@
+@@ -239,7 +240,8 @@
      .u_deadzone    (u_deadzone),
      .u_shift       (u_shift),
      .u_lambda      (u_lambda),
@@ -627,7 +627,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
    );
  
    // Lanes and banks
-@@ -275,6 +277,7 @@
+@@ -279,6 +281,7 @@
      .u_shift       (u_shift[0]),
      .u_lambda      (u_lambda[0]),
      .u_rdoq        (u_rdoq[0]),
@@ -635,7 +635,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
      .cl_valid      (cl_valid[0]),
      .cl_ready      (cl_ready[0]),
      .cl_data       (cl_data[0]),
-@@ -303,6 +306,7 @@
+@@ -307,6 +310,7 @@
      .u_shift       (u_shift[1]),
      .u_lambda      (u_lambda[1]),
      .u_rdoq        (u_rdoq[1]),
@@ -643,7 +643,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
      .cl_valid      (cl_valid[1]),
      .cl_ready      (cl_ready[1]),
      .cl_data       (cl_data[1]),
-@@ -331,6 +335,7 @@
+@@ -335,6 +339,7 @@
      .u_shift       (u_shift[2]),
      .u_lambda      (u_lambda[2]),
      .u_rdoq        (u_rdoq[2]),
@@ -651,7 +651,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
      .cl_valid      (cl_valid[2]),
      .cl_ready      (cl_ready[2]),
      .cl_data       (cl_data[2]),
-@@ -359,6 +364,7 @@
+@@ -363,6 +368,7 @@
      .u_shift       (u_shift[3]),
      .u_lambda      (u_lambda[3]),
      .u_rdoq        (u_rdoq[3]),

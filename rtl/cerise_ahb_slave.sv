@@ -6,6 +6,7 @@
 module cerise_ahb_slave (
   input  logic        hclk,
   input  logic        reset,
+  input  logic        early_reset,
   input  logic        test_enable,
 
   input  logic        ahb_hsel,
@@ -43,6 +44,7 @@ module cerise_ahb_slave (
   logic       bad;
   logic       access;
   logic       access_write;
+  logic       access_bad;
   logic [3:0] access_index;
   logic       error_first;
   logic       readyout;
@@ -50,6 +52,32 @@ module cerise_ahb_slave (
   assign take = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign bad = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0 || ahb_haddr[11:6] != 6'd0
             || ahb_haddr[5:2] > STATUS;
+
+  // Transfer held in reset
+  // The bus can leave its reset before our synchronized reset ends. An address
+  // phase taken then is held, with its data phase extended, and started at the
+  // first edge out of reset. The flag clears while the pin is low, when no
+  // master may address the slave, so it is known after power-up.
+  logic held;
+
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      held <= take | (held & ~early_reset);
+    end else begin
+      held <= 1'b0;
+    end
+  end
+
+  // Data phase start, of a transfer taken now or of the held one
+  logic       start;
+  logic       start_bad;
+  logic       start_read;
+  logic [3:0] start_index;
+
+  assign start = take | held;
+  assign start_bad = held ? access_bad : bad;
+  assign start_read = held ? ~access_write : ~ahb_hwrite;
+  assign start_index = held ? access_index : ahb_haddr[5:2];
 
   // Data phase strobes
   logic [9:0] write_strobe;
@@ -116,7 +144,7 @@ module cerise_ahb_slave (
   logic [31:0] read_value;
 
   always_comb begin
-    case (ahb_haddr[5:2])
+    case (start_index)
       ID:       read_value = ID_VALUE;
       CONTROL:  read_value = {31'd0, write_strobe[CONTROL] ? ahb_hwdata[0] : rdoq_enable};
       STEP_Y:   read_value = {20'd0, write_strobe[STEP_Y] ? ahb_hwdata[11:0] : step_y};
@@ -132,11 +160,13 @@ module cerise_ahb_slave (
   end
 
   // Response
+  // In reset, readyout goes low behind an address phase, so that its data
+  // phase is still extended when the reset ends.
   always_ff @(posedge hclk) begin
     if (reset) begin
       access <= 1'b0;
       error_first <= 1'b0;
-      readyout <= 1'b1;
+      readyout <= ~start;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= 32'd0;
     end else if (error_first) begin
@@ -144,11 +174,11 @@ module cerise_ahb_slave (
       error_first <= 1'b0;
       readyout <= 1'b1;
     end else begin
-      access <= take & ~bad;
-      error_first <= take & bad;
-      readyout <= ~(take & bad);
-      ahb_hresp <= take & bad;
-      ahb_hrdata <= take & ~bad & ~ahb_hwrite ? read_value : 32'd0;
+      access <= start & ~start_bad;
+      error_first <= start & start_bad;
+      readyout <= ~(start & start_bad);
+      ahb_hresp <= start & start_bad;
+      ahb_hrdata <= start & ~start_bad & start_read ? read_value : 32'd0;
     end
   end
 
@@ -156,6 +186,7 @@ module cerise_ahb_slave (
     if (take) begin
       access_write <= ahb_hwrite;
       access_index <= ahb_haddr[5:2];
+      access_bad <= bad;
     end
   end
 

@@ -73,20 +73,23 @@ module cerise_rdoq #(
 
   // Reset synchronizers
   logic clk_reset;
+  logic hclk_early_reset;
   logic hclk_reset;
 
   cerise_reset_sync u_clk_reset_sync (
-    .clk       (clk),
-    .reset_n   (rst_n),
-    .scan_mode (scan_mode),
-    .reset     (clk_reset)
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .scan_mode   (scan_mode),
+    .early_reset (),
+    .reset       (clk_reset)
   );
 
   cerise_reset_sync u_hclk_reset_sync (
-    .clk       (hclk),
-    .reset_n   (hresetn),
-    .scan_mode (scan_mode),
-    .reset     (hclk_reset)
+    .clk         (hclk),
+    .reset_n     (hresetn),
+    .scan_mode   (scan_mode),
+    .early_reset (hclk_early_reset),
+    .reset       (hclk_reset)
   );
 
   // Reset pipelines
@@ -140,6 +143,7 @@ module cerise_rdoq #(
   cerise_ahb_slave u_ahb (
     .hclk          (hclk),
     .reset         (hclk_reset),
+    .early_reset   (hclk_early_reset),
     .test_enable   (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),

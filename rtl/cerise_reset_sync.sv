@@ -5,6 +5,7 @@ module cerise_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic scan_mode,
+  output logic early_reset,
   output logic reset
 );
 
@@ -26,6 +27,9 @@ module cerise_reset_sync (
   always_ff @(posedge clk) begin
     third_stage <= second_stage;
   end
+
+  // High while the pin is low, until the first edge after it rises
+  assign early_reset = first_stage;
 
   assign reset = scan_mode ? !reset_n : third_stage;
 
