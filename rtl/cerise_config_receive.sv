@@ -126,9 +126,11 @@ module cerise_config_receive (
   end
 
   // Acknowledge
-  // A request that falls back to our acknowledge while we wait was withdrawn
-  // by an hclk reset. The held word is still whole, but it is not acknowledged,
-  // so the next request is captured as a new word.
+  // In reset every request is acknowledged and not captured, so hclk keeps
+  // resending its committed word and the one in flight at the release is
+  // recent. A request that falls back to our acknowledge while we wait was
+  // withdrawn by an hclk reset. The held word is still whole, but it is not
+  // acknowledged, so the next request is captured as a new word.
   logic withdrawn;
   logic withdrawn_now;
 
@@ -138,7 +140,7 @@ module cerise_config_receive (
     if (reset) begin
       state <= IDLE;
       withdrawn <= 1'b0;
-      acknowledge <= 1'b0;
+      acknowledge <= request_sync;
     end else begin
       case (state)
         IDLE: begin
