@@ -19,7 +19,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
  
    localparam logic [3:0] ID       = 4'd0;
    localparam logic [3:0] CONTROL  = 4'd1;
-@@ -90,6 +90,7 @@
+@@ -97,6 +97,7 @@
  
    // Register file
    logic        rdoq_enable;
@@ -27,7 +27,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
    logic [11:0] step_y;
    logic [11:0] step_u;
    logic [11:0] step_v;
-@@ -109,6 +110,7 @@
+@@ -116,6 +117,7 @@
  
    always_ff @(posedge field_clk[CONTROL]) begin
      rdoq_enable <= reset | ahb_hwdata[0];
@@ -35,7 +35,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
    end
  
    always_ff @(posedge field_clk[STEP_Y]) begin
-@@ -135,7 +137,7 @@
+@@ -142,7 +144,7 @@
      dshift <= reset ? 12'h444 : ahb_hwdata[11:0];
    end
  
@@ -44,7 +44,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
  
    // Read select
    // The read data register is loaded at the end of the address phase, the
-@@ -146,7 +148,7 @@
+@@ -153,7 +155,7 @@
    always_comb begin
      case (start_index)
        ID:       read_value = ID_VALUE;

@@ -28,8 +28,8 @@ module cerise_reset_sync (
     third_stage <= second_stage;
   end
 
-  // High while the pin is low, until the first edge after it rises
-  assign early_reset = first_stage;
+  // The same reset one edge earlier
+  assign early_reset = second_stage;
 
   assign reset = scan_mode ? !reset_n : third_stage;
 
