@@ -29,7 +29,7 @@ reason = "the flow swaps every plain flop for its scan twin after the floorplan 
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released by the two-stage synchronizers"
+reason = "asynchronous resets, which set the first two stages of their reset synchronizer; the domain's reset is a plain third stage, asserted and released at a clock edge, and the AHB slave's held-transfer flag also reads the hclk second stage"
 
 # Register crossing
 [[crossing]]
