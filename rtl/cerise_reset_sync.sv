@@ -23,7 +23,7 @@ module cerise_reset_sync (
     end
   end
 
-  // On assertion it samples an asynchronous set, with nearly a cycle to resolve
+  // Its assertion samples an asynchronous set, with one stage of resolution time
   always_ff @(posedge clk) begin
     third_stage <= second_stage;
   end
