@@ -383,6 +383,17 @@ The good runs::
    XCHECK PASS
    XCHECK PASS final revision: no control output unknown after reset (18 RTL files, log in build/final/xcheck)
 
+Since the third reset-synchronizer stage, each domain's reset is asserted at
+a clock edge, so the check that `tu_ready`, `rd_X_valid`, `cl_X_ready` and
+`ahb_hreadyout` are low in reset starts at the second edge of their own clock.
+On the RTL of commit a86f173 both revisions pass and report every control
+output known from edge 6 (was 4). A copy of the base RTL whose
+`ahb_hreadyout` is not gated by the reset fails::
+
+   make xcheck XCHECK_RTL="<the copy's files>" XCHECK_OUT=/tmp/xbad/out
+   XCHECK FAIL ahb_hreadyout not 0 in reset at 3.300 ns
+   ...
+
 The broken copies, each reported from the first edge after the minimum reset
 lengths until the lanes' first beats::
 

@@ -129,17 +129,26 @@ module cerise_xcheck_tb;
     end
   endtask
 
-  always @(posedge clk or posedge hclk) begin
-    edges = edges + 1;
+  // The reset holds these low from the first edge of their own clock
+  integer clk_edges = 0;
+  integer hclk_edges = 0;
 
-    // The reset holds these low without waiting for a clock edge
-    if (held_low) begin
+  always @(posedge clk) begin
+    clk_edges = clk_edges + 1;
+    if (held_low && clk_edges > 1) begin
       if (tu_ready !== 1'b0) miss("tu_ready not 0 in reset");
       if (rd_valid !== 4'b0000) miss("rd_X_valid not 0 in reset");
       if (cl_ready !== 4'b0000) miss("cl_X_ready not 0 in reset");
-      if (ahb_hreadyout !== 1'b0) miss("ahb_hreadyout not 0 in reset");
     end
+  end
 
+  always @(posedge hclk) begin
+    hclk_edges = hclk_edges + 1;
+    if (held_low && hclk_edges > 1 && ahb_hreadyout !== 1'b0) miss("ahb_hreadyout not 0 in reset");
+  end
+
+  always @(posedge clk or posedge hclk) begin
+    edges = edges + 1;
     if (first_known < 0 && !$isunknown({tu_ready, rd_valid, rd_last, cl_ready, ahb_hreadyout, ahb_hresp, scan_out})) first_known = edges;
     if (known) begin
       if ($isunknown(tu_ready)) miss("tu_ready unknown");
