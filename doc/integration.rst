@@ -250,9 +250,17 @@ interface, sections Resets and Requests that meet). `rst_n` alone empties the
 pipeline and the banks and drops the rate tables, and `tu_ready` stays low
 until `hclk` has resent its committed word. `hresetn` alone returns the
 registers to their defaults and sends the default word, which the lanes apply
-at a later frame start. An AHB access in the first cycles after `hresetn`
-rises is extended with `ahb_hreadyout` low, never lost. The specification's
-Resets section gives the full effect of each.
+at a later frame start. `hresetn` is also the reset of the AHB-Lite bus that
+the slave sits on, so no master may address the slave while it is low. An AHB
+access in the first cycles after `hresetn` rises is extended with
+`ahb_hreadyout` low, never lost. The specification's Resets section gives the
+full effect of each.
+
+`tu_ready`, `rd_X_valid`, `cl_X_ready` and `ahb_hreadyout` fall at a clock
+edge after their reset pin falls, driven from a register, so the neighbours
+sample them within the port budgets as any other output and the views give
+them only their clock arcs. No path leads from `rst_n` or `hresetn` to an
+output in the functional mode.
 
 After reset the block keeps `tu_ready` low until its first configuration word
 has arrived from `hclk`. The default word is sent by itself once `hresetn`
@@ -260,7 +268,8 @@ has ended, so software writes the registers and `COMMIT` only to change the
 defaults. The coder returns one set of code lengths per lane after each tile
 that it has read. It may wait until that set has been taken before it reads
 the next tile, because `cl_X_ready` stays high during the bank hold. A set
-sent during the hold while an earlier set still waits replaces that set. Until a lane has a set, it writes the plain quantizer levels.
+sent during the hold while an earlier set still waits replaces that set. Until
+a lane has a set, it writes the plain quantizer levels.
 
 Power
 -----

@@ -19,7 +19,7 @@ All signals are active high unless their name ends in ``_n`` or ``n``.
    `clk`                  in    1      891 MHz pipeline clock
    `rst_n`                in    1      asynchronous reset of the `clk` domain, active low
    `hclk`                 in    1      500 MHz fabric clock, asynchronous to `clk`
-   `hresetn`              in    1      asynchronous reset of the `hclk` domain, active low
+   `hresetn`              in    1      asynchronous reset of the `hclk` domain and its AHB-Lite bus, active low
    `scan_en`              in    1      scan shift enable; opens every clock gate
    `scan_mode`            in    1      scan mode; bypasses the reset synchronizers
    `scan_in`              in    17     scan chain inputs (16 on `clk`, bit 16 on `hclk`)
@@ -59,11 +59,12 @@ Transform input
 
 A unit is taken in a cycle where `tu_valid` and `tu_ready` are both high.
 `tu_ready` does not depend on `tu_valid` in the same cycle. The source may
-change or drop an offer that was not taken. `tu_ready` is low while
-`rst_n` or its synchronized reset is asserted, until the first configuration
-word has arrived after that reset, and while the bank hold is on. With a coder that takes a beat every cycle, the tiles of an 8K frame
-never see `tu_ready` low once the block has its first word (see the
-specification's Plane banks section for short tiles after long ones).
+change or drop an offer that was not taken. `tu_ready` is low in reset (from
+the first `clk` edge after `rst_n` falls), until the first configuration word
+has arrived after that reset, and while the bank hold is on. With a coder that
+takes a beat every cycle, the tiles of an 8K frame never see `tu_ready` low
+once the block has its first word (see the specification's Plane banks section
+for short tiles after long ones).
 
 `tu_tile_start`, `tu_last` and `tu_comp` are read with each unit. The component
 of a tile is the one of its first unit. Tiles and their framing errors are
@@ -113,9 +114,16 @@ where `ahb_hsel`, `ahb_hready` and ``ahb_htrans[1]`` are high. Accesses with
 that no register decodes get the two-cycle ERROR response (`ahb_hresp` high
 with `ahb_hreadyout` low, then high), and a write among them changes nothing.
 Writes to read-only registers are ignored with an OKAY response. Reserved bits
-read 0 and ignore writes. `ahb_hreadyout` is low while `hresetn` or its
-synchronized reset is asserted, so an address phase in the first cycles after
-`hresetn` rises is extended until the slave is out of reset.
+read 0 and ignore writes.
+
+`hresetn` is the reset of the AHB-Lite bus that the slave sits on, so no
+master addresses the slave while it is low, and a transfer open when it falls
+ends with the bus. `ahb_hreadyout` falls at the first `hclk` edge after
+`hresetn` falls and is low until the slave is out of reset, at the first three
+rising `hclk` edges after `hresetn` rises. An address phase taken at one of
+those edges, where `ahb_hready` comes from another slave, is held with its data
+phase extended and is done once the slave is out of reset, as any other
+transfer.
 
 .. table:: Register map
 
@@ -179,9 +187,10 @@ Requests that meet
    `rst_n` during a configuration transfer             the word in flight is taken whole or not at all; the committed word is resent
    `hresetn` during a configuration transfer           `clk` takes the word in flight whole; the default word follows
    `hresetn` during a status transfer                  `hclk` takes the status word whole or the next one
-   first access after `hresetn`                        its address phase waits with `ahb_hreadyout` low, then completes
+   address phase at edges 1 to 3 after `hresetn` rises held with its data phase extended, then done as any transfer
    first unit after `rst_n`                            waits until the first word has arrived; `tu_ready` is low until then
-   first beat after `rst_n` on `cl_X`                  `cl_X_ready` is low in reset and rises 5 `clk` cycles after `rst_n` rises (3 with `scan_mode` high)
+   first beat after `rst_n` on `cl_X`                  `cl_X_ready` rises after the sixth rising `clk` edge after `rst_n` rises, so a length is first taken at the seventh (the fourth with `scan_mode` high)
+   `rst_n` or `hresetn` falls                          the domain's handshake outputs fall after its next clock edge; a transfer at that edge is done, then emptied by the reset
    =================================================== ========================================================================
 
 Resets

@@ -408,7 +408,10 @@ two configurations.
 side raises a synchronized *word needed* level at its reset and clears it when
 it captures a word. The `hclk` side resends the committed word while that level
 is set and no transfer is in flight, so a transfer never depends on the parity
-of earlier toggles. An `hclk` reset returns the fields and the committed word
+of earlier toggles. While its reset is asserted, the `clk` side acknowledges
+every transfer without capturing it, so `hclk` keeps resending its committed
+word and the first tile after `rst_n` uses the word committed before `rst_n`
+rises. An `hclk` reset returns the fields and the committed word
 to their defaults and sends the default word once it ends. It reaches the lanes
 at a later frame start.
 
@@ -426,14 +429,24 @@ the default word that follows.
 Resets
 ------
 
-Each domain has a reset synchronizer with asynchronous assertion and
-synchronous release, two stages long. Only those flops have an asynchronous
-clear. Everything else resets synchronously from them, and each domain's
-synchronized reset is ORed into the enable of every clock gate in that domain,
-so no register behind a closed gate misses its reset. `tu_ready`,
-`rd_X_valid`, `cl_X_ready` and `ahb_hreadyout` are held low by the
-synchronized reset without waiting for a clock edge, so no port accepts a
-transfer while the logic behind it is in reset.
+Each domain has a reset synchronizer of three stages. The pin sets the first
+two asynchronously and the clock releases them. The third is a plain register
+that takes the second, so the domain's reset is asserted and released at a
+clock edge. Only the first two stages have an asynchronous input. Everything
+else resets synchronously from the third, and each domain's synchronized reset
+is ORed into the enable of every clock gate in that domain, so no register
+behind a closed gate misses its reset.
+
+`tu_ready`, `rd_X_valid`, `cl_X_ready` and `ahb_hreadyout` fall at the first
+edge of their clock after the pin falls (the second, if the pin falls within
+the third stage's setup window), driven from the third stage, so the
+neighbours sample them as any other output. The logic behind them takes its
+reset at the next edge. A transfer at the edge where they fall is therefore
+done, and no port accepts a transfer while the logic behind it is in reset. A
+unit or length taken at that edge is then emptied by the reset with the rest of
+the pipeline. When the pin falls close to a clock edge, the third stage
+samples a signal that has just been set, and it has the rest of the cycle less
+the output budget to resolve (about 0.55 ns at `tu_ready`).
 
 The data registers of both crossings (the transfer registers and the
 registers that capture them) have no reset. They hold their value through a
@@ -455,19 +468,24 @@ a whole word and never a mix of old and default bits.
 Minimum reset lengths are counted in cycles of the domain's own clock, low at
 the pin:
 
-* `rst_n`: 16 `clk` cycles. The synchronizer takes 2, the lane reset pipeline 2,
-  the clock gates' latch 1 and the longest synchronous clear 1, 6 in all. The
+* `rst_n`: 16 `clk` cycles. The synchronizer takes 3, the lane reset pipeline 2,
+  the clock gates' latch 1 and the longest synchronous clear 1, 7 in all. The
   rest covers the status handshake to `hclk` (two `hclk` synchronizer stages and
   the capture, 3 `hclk` cycles or 7 `clk` cycles) so that a status transfer under
   way when the reset starts has ended before the first status word after it.
-* `hresetn`: 8 `hclk` cycles. The synchronizer takes 2, the clock gates' latch 1
+* `hresetn`: 8 `hclk` cycles. The synchronizer takes 3, the clock gates' latch 1
   and the clear 1. The rest covers the configuration handshake (two `clk`
   stages and the capture, about 2 `hclk` cycles) so that a capture under way
   ends before the transfer register can be reloaded.
 
-After `hresetn` rises the slave keeps `ahb_hreadyout` low until its
-synchronized reset ends (two `hclk` cycles), so the first address phase is
-extended and never lost.
+`hresetn` is the reset of the AHB-Lite bus that the slave sits on, so no
+master addresses the slave while it is low. After it rises, `ahb_hreadyout` is
+low at the first three rising `hclk` edges and high at the fourth. The bus may
+take an address phase at one of those edges where `ahb_hready` comes from
+another slave. The slave then holds it, with its data phase extended, and does
+it once it is out of reset, as any other transfer: a write lands, a read
+returns the register and a bad access gets the ERROR response. The first
+address phase is therefore extended and never lost.
 
 Clocks and test
 ---------------
