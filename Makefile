@@ -38,7 +38,7 @@ define run
 endef
 
 .PHONY: all synth floorplan power scan place check-floorplan early function power-sources \
-  check-power-sources picture signoff signoff-revision release release-revision compare-def check-base-def ci \
+  check-power-sources picture signoff signoff-revision release release-revision compare-def check-frozen check-base-def ci \
   clean FORCE
 all: place
 
@@ -149,7 +149,7 @@ signoff:
 	    $(BUILD_ROOT)/signoff_$$revision.log || true; done; \
 	$(MAKE) --no-print-directory compare-def || status=1; \
 	$(MAKE) --no-print-directory compare-pins || status=1; \
-	$(MAKE) --no-print-directory check-base-def || status=1; exit $$status
+	$(MAKE) --no-print-directory check-frozen || status=1; exit $$status
 
 # The views and clock reports are one-thread timing sessions of a few minutes each, so they run three at a time.
 VIEW_JOBS ?= 3
@@ -170,7 +170,21 @@ release-revision: $(REVISION_FILES)
 compare-def:
 	python3 scripts/compare_def.py $(BUILD_ROOT)/base/final/$(DESIGN).def $(BUILD_ROOT)/final/final/$(DESIGN).def
 
-# The base is the frozen design, so its routed DEF must stay release 1.0's, byte for byte
+# Both revisions keep the frozen floorplan of releases 1.0 and 1.1: the digest of the outline, pins, macros
+# and grid of each routed DEF is the one of that floorplan
+FROZEN_DIGEST = runs/frozen_floorplan.sha256
+check-frozen:
+	@expected=$$(grep -v "^#" $(FROZEN_DIGEST) | cut -d " " -f 1); status=0; \
+	for revision in $(REVISIONS); do def=$(BUILD_ROOT)/$$revision/final/$(DESIGN).def; \
+	  actual=$$(python3 scripts/compare_def.py --digest $$def | cut -d " " -f 1) || actual=none; \
+	  if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then \
+	    echo "FROZEN PASS $$revision: $$def keeps the frozen floorplan ($$expected)"; \
+	  else echo "FROZEN FAIL $$revision: the digest of $$def is '$$actual', the frozen floorplan's is '$$expected'"; \
+	    status=1; fi; \
+	done; exit $$status
+
+# Release 1.0's and 1.1's base layout (commit f0242ae and earlier): the routed DEF, byte for byte.
+# The mended RTL changed the base's netlist, so make signoff no longer runs this.
 BASE_DEF_SHA256 = runs/release_1_0_def.sha256
 check-base-def:
 	@expected=$$(awk '$$2 == "base/final/$(DESIGN).def" {print $$1}' $(BASE_DEF_SHA256)); \

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import hashlib
 import re
 import sys
 from collections import Counter
@@ -588,6 +589,36 @@ def compare_grid(base, final, examples, report):
     return counts, used, lef_vias
 
 
+# Digest of one DEF's frozen floorplan, on the same items that the comparison reads
+
+def frozen_items(design):
+    pins = {}
+    for name, pin in design["pins"].items():
+        fields = {key: value for key, value in pin.items() if key not in ("net", "ports")}
+        ports = [(port["placement"], sorted(port["shapes"], key=repr)) for port in pin["ports"]]
+        pins[name] = (sorted(fields.items()), ports)
+    macro_fields = ("master", "status", "location", "orient", "halo", "routehalo")
+    macros = {name: tuple(component[field] for field in macro_fields)
+              for name, component in design["macros"].items()}
+    grid = {}
+    used = set()
+    for name, net in design["grid"].items():
+        grid[name] = (net["use"], sorted(net["connections"], key=repr), sorted(net["attributes"], key=repr),
+                      sorted(net["wires"], key=repr))
+        for segment in net["wires"]:
+            if segment[0] == "VIA":
+                used.add(segment[4])
+            elif segment[0] not in ("RECT", "POLYGON"):
+                used.update(element[1] for element in segment[5] if element[0] == "VIA")
+    vias = {via: design["vias"].get(via) for via in used}
+    return (design["name"], design["units"], design["die"], sorted(pins.items()), sorted(macros.items()),
+            sorted(grid.items()), sorted(vias.items(), key=repr))
+
+
+def frozen_digest(design):
+    return hashlib.sha256(repr(frozen_items(design)).encode()).hexdigest()
+
+
 class Report:
     def __init__(self):
         self.groups = Counter()
@@ -606,9 +637,11 @@ class Parser(argparse.ArgumentParser):
 
 
 def main():
-    parser = Parser(description="Compares the frozen floorplan of two routed DEFs.")
+    parser = Parser(description="Compares the frozen floorplan of two routed DEFs, or prints its digest.")
     parser.add_argument("base")
-    parser.add_argument("final")
+    parser.add_argument("final", nargs="?")
+    parser.add_argument("--digest", action="store_true",
+                        help="print the SHA-256 of the base DEF's outline, pins, macros and grid, and compare none")
     parser.add_argument("--macro-master", action="append", default=None,
                         help="master of a block macro, repeatable or comma separated (default fakeram_256x64)")
     parser.add_argument("--examples", type=int, default=10, help="grid segments listed per net and side")
@@ -617,9 +650,13 @@ def main():
     for option in arguments.macro_master or ["fakeram_256x64"]:
         masters.update(name for name in option.split(",") if name)
 
+    if arguments.digest == (arguments.final is not None):
+        parser.error("give two DEFs to compare, or one with --digest")
+    paths = [arguments.base] if arguments.digest else [arguments.base, arguments.final]
+
     designs = []
     problems = []
-    for path in (arguments.base, arguments.final):
+    for path in paths:
         try:
             designs.append(read_def(path, masters))
         except DefError as error:
@@ -633,6 +670,9 @@ def main():
             print(f"def compare: {problem}")
         print(f"DEF COMPARE FAIL: {plural(len(problems), 'DEF')} could not be read")
         sys.exit(1)
+    if arguments.digest:
+        print(f"{frozen_digest(designs[0])}  {arguments.base}")
+        return
     base, final = designs
 
     report = Report()
