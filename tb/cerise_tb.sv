@@ -164,6 +164,12 @@ module cerise_tb;
     .hrdata    (ahb_hrdata)
   );
 
+  // Edges after a reset rises at which an output is first seen high: cl_X_ready
+  // after rst_n, ahb_hreadyout after hresetn, and cl_X_ready with scan_mode high
+  localparam int CL_READY_EDGE = 7;
+  localparam int HREADYOUT_EDGE = 4;
+  localparam int SCAN_CL_READY_EDGE = 4;
+
   // Port monitor: units taken, write-side cycles, reset holds
   bit     ready_sampled;
   bit     accepted_sampled;
@@ -198,15 +204,26 @@ module cerise_tb;
       end
     end
     if (checking && stream_started && !tu_ready && rst_n) hold_cycles++;
-    if (checking && !rst_n) check_clk_reset_outputs("during rst_n");
+
+    // At the first edge after rst_n fell the outputs still show the cycle before it
+    if (rst_n) clk_reset_edges = 0;
+    else begin
+      if (checking && clk_reset_edges > 0) check_clk_reset_outputs("during rst_n");
+      clk_reset_edges++;
+    end
   end
 
   always @(posedge hclk) begin
-    if (checking && !hresetn && ahb_hreadyout) bench::fail("ahb_hreadyout high during hresetn");
+    if (hresetn) hclk_reset_edges = 0;
+    else begin
+      if (checking && hclk_reset_edges > 0 && ahb_hreadyout) bench::fail("ahb_hreadyout high during hresetn");
+      hclk_reset_edges++;
+    end
   end
 
   always @(negedge clk) begin
     drain_writes();
+    moved_history.push_back(ready_sampled);
     cycle++;
     if (ready_sampled) write_side++;
     if (accepted_sampled) units_accepted++;
@@ -220,6 +237,29 @@ module cerise_tb;
       if (rd_valid[lane]) bench::fail($sformatf("rd_%s_valid high %s", bench::lane_name(lane), when));
       if (cl_ready[lane]) bench::fail($sformatf("cl_%s_ready high %s", bench::lane_name(lane), when));
     end
+  endfunction
+
+  // tu_ready, then rd_X_valid and cl_X_ready of lanes A, H, V and D
+  function automatic logic [8:0] clk_outputs();
+    logic [8:0] value;
+    value[0] = tu_ready;
+    for (int lane = 0; lane < LANES; lane++) begin
+      value[1 + lane] = rd_valid[lane];
+      value[5 + lane] = cl_ready[lane];
+    end
+    return value;
+  endfunction
+
+  function automatic string clk_output_names(logic [8:0] value);
+    string text = "";
+    if (value[0]) text = " tu_ready";
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (value[1 + lane]) text = {text, $sformatf(" rd_%s_valid", bench::lane_name(lane))};
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (value[5 + lane]) text = {text, $sformatf(" cl_%s_ready", bench::lane_name(lane))};
+    end
+    return text;
   endfunction
 
   // Bank writes, as the macro model reports them. Words written while rst_n is
@@ -241,21 +281,41 @@ module cerise_tb;
     end
   endfunction
 
-  // Resets, each asserted and released between clock edges
+  // Resets, each asserted and released between clock edges. The outputs that
+  // a reset holds low keep their value until the next edge of their clock and
+  // are low after it. A transfer at that edge belongs to the state before the
+  // reset, so the model drops that state just after the edge.
 
   longint clk_release_cycle;
+  int     clk_reset_edges = 0;
+  int     hclk_reset_edges = 0;
 
   task automatic assert_clk_reset();
+    logic [8:0] previous = clk_outputs();
     rst_n = 1'b0;
     drain_writes();
+    #0.05;
+    if (checking && clk_outputs() !== previous)
+      bench::fail($sformatf("rst_n fell between clk edges and changed%s at once, before the next edge", clk_output_names(clk_outputs() ^ previous)));
+    fork
+      clk_reset_after_edge();
+    join_none
+  endtask
+
+  task automatic clk_reset_after_edge();
+    @(posedge clk);
+    #0.001;
+    if (checking && clk_outputs() !== '0) bench::fail($sformatf("%s high after the first clk edge of rst_n", clk_output_names(clk_outputs())));
+    clk_reset_model();
+  endtask
+
+  function automatic void clk_reset_model();
     bench::clk_reset_asserted();
     for (int lane = 0; lane < LANES; lane++) coder_abort[lane] = 1;
     unit_queue.delete();
     source_flush = 1;
     stream_started = 0;
-    #0.05;
-    if (checking) check_clk_reset_outputs("just after rst_n fell");
-  endtask
+  endfunction
 
   task automatic release_clk_reset();
     rst_n = 1'b1;
@@ -273,10 +333,20 @@ module cerise_tb;
   endtask
 
   task automatic assert_hclk_reset();
+    logic previous = ahb_hreadyout;
     hresetn = 1'b0;
     bench::hclk_reset_asserted();
     #0.05;
-    if (checking && ahb_hreadyout) bench::fail("ahb_hreadyout high just after hresetn fell");
+    if (checking && ahb_hreadyout !== previous) bench::fail("hresetn fell between hclk edges and changed ahb_hreadyout at once, before the next edge");
+    fork
+      hclk_reset_after_edge();
+    join_none
+  endtask
+
+  task automatic hclk_reset_after_edge();
+    @(posedge hclk);
+    #0.001;
+    if (checking && ahb_hreadyout !== 1'b0) bench::fail("ahb_hreadyout high after the first hclk edge of hresetn");
   endtask
 
   task automatic release_hclk_reset();
@@ -737,6 +807,191 @@ module cerise_tb;
     bench::queue_tile(0, 256);
     bench::queue_tile(1, 256);
     finish_traffic("sets with a pause after every length");
+
+    short_tiles_returning_coder();
+    set_during_hold();
+    sets_discarded_in_hold();
+  endtask
+
+  // Short tiles back to back after rst_n, with a coder that reads a whole
+  // tile, returns its 144 lengths with rd_X_ready low until all are taken, and
+  // only then reads the next tile. The block must take every unit and length
+  // and every tile must be read.
+  task automatic short_tiles_returning_coder();
+    int sequences[3][5] = '{'{16, 8, 8, 33, 40}, '{33, 32, 40, 33, 128}, '{31, 31, 31, 2, 40}};
+
+    foreach (sequences[i]) begin
+      string what = $sformatf("tiles of %0d, %0d, %0d, %0d and %0d units with a coder that returns each set before reading on", sequences[i][0],
+                              sequences[i][1], sequences[i][2], sequences[i][3], sequences[i][4]);
+      clk_reset(16);
+      for (int lane = 0; lane < LANES; lane++) begin
+        coder_sequential[lane] = 1;
+        coder_auto_kind[lane] = LENGTHS_REALISTIC;
+      end
+      foreach (sequences[i][t]) bench::queue_tile(t % 3, sequences[i][t]);
+      finish_traffic(what, 6000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        coder_sequential[lane] = 0;
+        coder_auto_kind[lane] = -1;
+      end
+      check_status(what);
+    end
+  endtask
+
+  function automatic int coder_beats(int lane);
+    case (lane)
+      0: return coder[0].u_coder.beat;
+      1: return coder[1].u_coder.beat;
+      2: return coder[2].u_coder.beat;
+      default: return coder[3].u_coder.beat;
+    endcase
+  endfunction
+
+  // Sets of lengths for the hold cases: every length 0, every value dearer than
+  // any distortion of the moderate coefficients, and values of 10 bits
+  function automatic int hold_case_set(int value_length);
+    int lengths[LENGTHS];
+    for (int i = 0; i < LENGTHS; i++) lengths[i] = i < 96 ? value_length : 0;
+    return bench::register_set(lengths);
+  endfunction
+
+  // Tiles that fill both banks with the coder not reading, then a 32-unit
+  // tile whose first word write claims a full bank, so the bank hold starts
+  // 12 cycles after its last unit (13 in final). A short tile after a gap of
+  // idle cycles and a 64-unit tile follow, so the hold freezes the 64-unit
+  // tile's first unit at a point that the gap sets. Gives that tile's index
+  // and the write side in the hold.
+  task automatic fill_banks_and_hold(int gap, int middle_units, output int held_tile, output longint hold_write_side);
+    longint limit;
+    for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 1;
+    bench::queue_tile(0, 64, DATA_MODERATE);
+    bench::queue_tile(1, 64, DATA_MODERATE);
+    bench::queue_tile(2, 32, DATA_MODERATE);
+    bench::queue_tile(1, middle_units, DATA_MODERATE);
+    unit_queue[unit_queue.size() - middle_units].delay = gap;
+    bench::queue_tile(0, 64, DATA_MODERATE);
+    held_tile = tiles.size() + 4;
+    limit = cycle + 2000;
+    while (!(tiles.size() > held_tile && !tu_ready) && cycle < limit) @(posedge clk);
+    wait_clk(4);
+    #0.1;
+    hold_write_side = write_side;
+    if (tu_ready) bench::fail($sformatf("hold case with a gap of %0d: the bank hold did not start", gap));
+  endtask
+
+  // A set that completes in the bank hold while the next tile's first unit
+  // waits in front of the table read is used by that tile: with every value
+  // costing 63 bits at lambda 40 its levels are all 0. A first unit that has
+  // already read the tables keeps the set that was active (levels 1 to 3).
+  task automatic set_during_hold();
+    configuration_t setup = bench::make_configuration(1, 8, 8, 8, 4, 40, 'h000);
+
+    configure(setup);
+    wait_landed();
+    for (int gap = 1; gap <= 5; gap++) begin
+      int     zero_set[LANES];
+      int     dear_set[LANES];
+      int     held_tile;
+      longint hold_write_side;
+      int     steps;
+      bit     expect_new;
+
+      clk_reset(16);
+      for (int lane = 0; lane < LANES; lane++) begin
+        zero_set[lane] = hold_case_set(0);
+        dear_set[lane] = hold_case_set(63);
+        bench::request_set(lane, zero_set[lane]);
+      end
+      wait_sets();
+      fill_banks_and_hold(gap, 1, held_tile, hold_write_side);
+      wait_clk(300);
+      for (int lane = 0; lane < LANES; lane++) bench::request_set(lane, dear_set[lane]);
+      wait_sets(600);
+      if (tu_ready) bench::fail($sformatf("hold case with a gap of %0d: the hold ended before the set was complete", gap));
+      for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 0;
+      finish_traffic($sformatf("set completing in the hold, gap of %0d", gap));
+
+      // Write-side cycles from the first unit to the hold. It reads the tables
+      // 7 cycles after it is taken (8 in final), so up to that many it has not.
+      steps = int'(hold_write_side - tiles[held_tile].first_write_side);
+      expect_new = steps <= bench::swap_lead() + HOLD_CREDIT;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit used_new = 0;
+        bit used_old = 0;
+        foreach (tiles[held_tile].candidates[lane][k]) begin
+          if (!tiles[held_tile].candidates[lane][k].alive) continue;
+          if (tiles[held_tile].candidates[lane][k].set_id == dear_set[lane]) used_new = 1;
+          if (tiles[held_tile].candidates[lane][k].set_id == zero_set[lane]) used_old = 1;
+        end
+        if (expect_new && !used_new)
+          bench::fail($sformatf("lane %s: a set that completed in the hold was not used by the tile whose first unit was taken %0d cycles before it",
+                                bench::lane_name(lane), steps));
+        if (!expect_new && !used_old)
+          bench::fail($sformatf("lane %s: a set that completed in the hold was used by the tile whose first unit was taken %0d cycles before it",
+                                bench::lane_name(lane), steps));
+      end
+      bench::note($sformatf("hold case with a gap of %0d: first unit taken %0d cycles before the hold, the new set %s", gap, steps,
+                            expect_new ? "used" : "not used"));
+    end
+  endtask
+
+  // In a bank hold cl_X_ready stays high while a set waits, and the first beat
+  // of the next set discards the waiting one, which is never used. An 8-unit
+  // tile open in the lookup keeps the first set waiting, and the held tile's
+  // first unit was taken 3 cycles before the hold. It uses the second set when it
+  // completes in the hold, or else the set that was active before.
+  task automatic sets_discarded_in_hold();
+    for (int complete = 1; complete >= 0; complete--) begin
+      int     zero_set[LANES];
+      int     dear_set[LANES];
+      int     middle_set[LANES];
+      int     held_tile;
+      longint hold_write_side;
+      longint limit;
+      bit     loading;
+      string  what = complete ? "second set complete in the hold" : "second set loading when the hold ends";
+
+      clk_reset(16);
+      for (int lane = 0; lane < LANES; lane++) begin
+        zero_set[lane] = hold_case_set(0);
+        dear_set[lane] = hold_case_set(63);
+        middle_set[lane] = hold_case_set(10);
+        bench::request_set(lane, zero_set[lane]);
+      end
+      wait_sets();
+      fill_banks_and_hold(0, 8, held_tile, hold_write_side);
+      bench::queue_tile(1, 64, DATA_MODERATE);
+      wait_clk(100);
+      for (int lane = 0; lane < LANES; lane++) bench::request_set(lane, dear_set[lane]);
+      wait_sets(600);
+      wait_clk(20);
+      for (int lane = 0; lane < LANES; lane++) bench::request_set(lane, middle_set[lane]);
+
+      // The second set's beats are taken in the hold, all of them or 60
+      limit = cycle + 600;
+      loading = 0;
+      while (!loading && cycle < limit) begin
+        @(posedge clk);
+        loading = 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (complete) loading &= coder_sets_done[lane] == coder_sets_requested[lane];
+          else loading &= coder_beats(lane) >= 60;
+        end
+      end
+      if (!loading || tu_ready) bench::fail($sformatf("%s: the second set was not taken while a set waited in the hold", what));
+      for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 0;
+      finish_traffic(what);
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        int expected = complete ? middle_set[lane] : zero_set[lane];
+        bit used = 0;
+        foreach (tiles[held_tile].candidates[lane][k]) begin
+          if (tiles[held_tile].candidates[lane][k].alive && tiles[held_tile].candidates[lane][k].set_id == expected) used = 1;
+        end
+        if (!used) bench::fail($sformatf("lane %s, %s: the held tile did not use the %s set", bench::lane_name(lane), what, complete ? "second" : "earlier"));
+        if (set_used[lane].exists(dear_set[lane])) bench::fail($sformatf("lane %s, %s: the discarded set was used", bench::lane_name(lane), what));
+      end
+    end
   endtask
 
   // Cycles between the last beat of one set and the first of the next, in every lane
@@ -968,8 +1223,8 @@ module cerise_tb;
         if (cl_rise < 0 && cl_ready[0] && cl_ready[1] && cl_ready[2] && cl_ready[3]) cl_rise = int'(cycle - clk_release_cycle);
         if (first_unit < 0 && tu_valid && tu_ready) first_unit = int'(cycle - clk_release_cycle);
       end
-      // cl_X_ready rises 5 cycles after rst_n, so it is first seen high at the sixth edge
-      if (cl_rise != 6) bench::fail($sformatf("cl_X_ready first seen high at edge %0d after rst_n rose, expected 6", cl_rise));
+      if (cl_rise != CL_READY_EDGE)
+        bench::fail($sformatf("cl_X_ready first seen high at edge %0d after rst_n rose, expected %0d", cl_rise, CL_READY_EDGE));
       if (first_unit < 0) bench::fail("no unit taken after rst_n");
       if (cl_rise > cl_rise_max) cl_rise_max = cl_rise;
       if (first_unit > first_unit_max) first_unit_max = first_unit;
@@ -980,7 +1235,119 @@ module cerise_tb;
     $display("FIGURE reset_clk_cl_ready_cycles %0d", cl_rise_max);
     $display("FIGURE reset_clk_first_unit_cycles %0d", first_unit_max);
     reset_with_beats_offered();
+    clk_reset_at_edge();
+    commit_during_clk_reset();
     bench::note($sformatf("%0d configuration words sent", words_sent));
+  endtask
+
+  // rst_n falls a few tens of ps before a clk edge while a unit, a beat in
+  // lanes A and H and a code length in every lane are taken at that edge, and
+  // lanes V and D hold a beat on their ports. The outputs keep their value up
+  // to the edge and are low after it. The transfers at the edge are done and
+  // then emptied by the reset, so nothing of them comes out afterwards.
+  task automatic clk_reset_at_edge();
+    int leads_ps[$] = '{10, 25, 45};
+
+    foreach (leads_ps[i]) begin
+      logic [8:0] previous;
+      logic [8:0] at_edge;
+      logic [8:0] after;
+      bit         sent = 0;
+      bit         ready = 0;
+      longint     limit = cycle + 3000;
+      longint     fall_cycle;
+      real        lead_ns = real'(leads_ps[i]) / 1000.0;
+
+      for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = lane >= 2;
+      bench::queue_tile(0, 128);
+      bench::queue_tile(1, 1024);
+      while (!ready && cycle < limit) begin
+        @(posedge clk);
+        #0.1;
+        if (!sent && rd_valid[0]) begin
+          send_sets(LENGTHS_REALISTIC);
+          sent = 1;
+        end
+        ready = clk_outputs() == '1 && tu_valid && rd_ready[0] && rd_ready[1];
+        for (int lane = 0; lane < LANES; lane++) ready &= cl_valid[lane];
+      end
+      if (!ready) begin
+        bench::fail("rst_n at a clk edge: the traffic never had every output high");
+        clk_reset(16);
+        continue;
+      end
+
+      #(clk_period_ns - 0.1 - lead_ns);
+      previous = clk_outputs();
+      rst_n = 1'b0;
+      fall_cycle = cycle;
+      #(lead_ns - 0.001);
+      at_edge = clk_outputs();
+      @(posedge clk);
+      #0.001;
+      after = clk_outputs();
+      if (at_edge !== previous)
+        bench::fail($sformatf("rst_n %0d ps before a clk edge: %s changed before the edge", leads_ps[i], clk_output_names(at_edge ^ previous)));
+      if (after !== '0) bench::fail($sformatf("rst_n %0d ps before a clk edge: %s still high after the edge", leads_ps[i], clk_output_names(after)));
+      clk_reset_model();
+      while (cycle < fall_cycle + 16) @(posedge clk);
+      #0.1;
+      release_clk_reset();
+
+      for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 0;
+      bench::queue_tile(0, 128);
+      bench::queue_tile(1, 64);
+      u_source.offer_now();
+      send_sets(LENGTHS_REALISTIC);
+      offer_sets_now();
+      finish_traffic($sformatf("rst_n %0d ps before a clk edge", leads_ps[i]));
+      check_status($sformatf("rst_n %0d ps before a clk edge", leads_ps[i]));
+    end
+  endtask
+
+  // A word committed while rst_n holds the clk domain is the one that the
+  // first tile after the release uses, also when an older word was applied
+  // before the reset. Each reset ends 149 ns, 822 ns or 2.5 us after the commit.
+  task automatic commit_during_clk_reset();
+    int  lengths[3] = '{200, 1000, 3000};
+    real leads_ns[3] = '{149.0, 822.0, 2500.0};
+
+    for (int i = 0; i < 3; i++) begin
+      configuration_t older = bench::make_configuration(0, 15, 15, 15, 0, 16, 'h444);
+      configuration_t newer = bench::make_configuration(i == 1, 70, 70 + i, 70, 0, 24, 'h444);
+      real    release_ns;
+      real    commit_ns;
+      longint fall_cycle;
+
+      // The older word is applied at a frame start
+      configure(older);
+      wait_landed();
+      bench::queue_tile(1, 64);
+      bench::queue_tile(0, 64);
+      bench::queue_tile(1, 64);
+      finish_traffic($sformatf("older word before a %0d-cycle rst_n", lengths[i]));
+
+      @(posedge clk);
+      #0.1;
+      assert_clk_reset();
+      fall_cycle = cycle;
+      release_ns = $realtime - 0.05 + real'(lengths[i]) * clk_period_ns;
+
+      // Eight writes with the commit last take about 9 hclk cycles
+      #(release_ns - $realtime - leads_ns[i] - 18.0);
+      configure(newer);
+      commit_ns = $realtime;
+      while (cycle < fall_cycle + lengths[i]) @(posedge clk);
+      #0.1;
+      release_clk_reset();
+      bench::note($sformatf("rst_n of %0d cycles, released %0.0f ns after the commit", lengths[i], $realtime - commit_ns));
+
+      bench::queue_tile(0, 64);
+      bench::queue_tile(1, 64);
+      u_source.offer_now();
+      finish_traffic($sformatf("commit %0.0f ns before rst_n rose", leads_ns[i]));
+      check_status($sformatf("commit %0.0f ns before rst_n rose", leads_ns[i]));
+    end
   endtask
 
   // rst_n while every coder stalls with a beat on its port. The reset empties
@@ -1053,6 +1420,114 @@ module cerise_tb;
       check_status($sformatf("hresetn %0d cycles after a commit", j));
     end
     $display("FIGURE reset_hclk_extended_cycles %0d", extended_max);
+    hclk_reset_at_edge();
+    access_after_hclk_reset();
+  endtask
+
+  // hresetn falls a few tens of ps before the hclk edge that ends a read's
+  // data phase. ahb_hreadyout keeps its value up to that edge and is low after
+  // it, and the read ends there with OKAY and the register's value.
+  task automatic hclk_reset_at_edge();
+    int leads_ps[$] = '{10, 25, 45};
+    logic [11:0] addresses[$] = '{REG_STEP_V, REG_ID, REG_DSHIFT};
+
+    foreach (leads_ps[i]) begin
+      real         lead_ns = real'(leads_ps[i]) / 1000.0;
+      logic [31:0] expected;
+      logic [31:0] data;
+      logic        previous;
+      logic        at_edge;
+      logic        after;
+
+      if (addresses[i] != REG_ID) write_register(addresses[i], 32'(100 + 7 * i));
+      expected = bench::expected_register(addresses[i]);
+      @(posedge hclk);
+      #0.1;
+      fork
+        u_ahb.read(addresses[i], data);
+        begin
+          @(posedge hclk);
+          #(2.0 * hclk_half_ns - lead_ns);
+          previous = ahb_hreadyout;
+          hresetn = 1'b0;
+          bench::hclk_reset_asserted();
+          #(lead_ns - 0.001);
+          at_edge = ahb_hreadyout;
+          @(posedge hclk);
+          #0.001;
+          after = ahb_hreadyout;
+        end
+      join
+      if (previous !== 1'b1) bench::fail($sformatf("hresetn %0d ps before an hclk edge: ahb_hreadyout was not high in the data phase", leads_ps[i]));
+      if (at_edge !== previous) bench::fail($sformatf("hresetn %0d ps before an hclk edge: ahb_hreadyout changed before the edge", leads_ps[i]));
+      if (after !== 1'b0) bench::fail($sformatf("hresetn %0d ps before an hclk edge: ahb_hreadyout still high after the edge", leads_ps[i]));
+      if (data !== expected)
+        bench::fail($sformatf("hresetn %0d ps before an hclk edge: the read of %03h ending at that edge returned %08h, expected %08h", leads_ps[i],
+                              addresses[i], data, expected));
+      repeat (8) @(posedge hclk);
+      #0.1;
+      release_hclk_reset();
+      check_registers($sformatf("hresetn %0d ps before an hclk edge", leads_ps[i]));
+    end
+  endtask
+
+  // On a bus whose default slave answers while no data phase of this slave is
+  // open, an address phase at edge 1, 2, 3 or 4 after hresetn rises is taken.
+  // Its data phase waits with ahb_hreadyout low until the slave is out of
+  // reset, which is low at the first three edges and high at the fourth, and
+  // then the access is done: a write lands, a read returns the register and a
+  // bad access gets the two-cycle ERROR.
+  task automatic access_after_hclk_reset();
+    u_ahb.default_slave = 1;
+    for (int edge_index = 1; edge_index <= HREADYOUT_EDGE; edge_index++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        transfer_t list[$];
+        transfer_t item;
+        int        expected_waits = edge_index < HREADYOUT_EDGE ? HREADYOUT_EDGE - 1 - edge_index : 0;
+        string     what;
+
+        @(posedge hclk);
+        #0.1;
+        assert_hclk_reset();
+        repeat (8) @(posedge hclk);
+        #0.1;
+        release_hclk_reset();
+
+        // Without an access, ahb_hreadyout as the bus sees it at each edge
+        if (kind == 3) begin
+          for (int e = 1; e <= HREADYOUT_EDGE + 1; e++) begin
+            #(2.0 * hclk_half_ns - 0.101);
+            if (ahb_hreadyout !== (e >= HREADYOUT_EDGE))
+              bench::fail($sformatf("ahb_hreadyout %0d at edge %0d after hresetn rose, expected high from edge %0d", ahb_hreadyout, e, HREADYOUT_EDGE));
+            @(posedge hclk);
+            #0.1;
+          end
+          continue;
+        end
+
+        repeat (edge_index - 1) @(posedge hclk);
+        #0.01;
+        case (kind)
+          0: item = u_ahb.word_transfer(REG_LAMBDA, 1, 32'(5 + edge_index));
+          1: item = u_ahb.word_transfer(REG_ID, 0, 32'h0);
+          default: begin
+            item = u_ahb.word_transfer(REG_STEP_U, 1, 32'h55);
+            item.size = 3'd1;
+            item.expect_error = 1;
+          end
+        endcase
+        item.allow_waits = 1;
+        list.push_back(item);
+        u_ahb.burst(list);
+        what = $sformatf("%s at edge %0d after hresetn rose", kind == 0 ? "write of LAMBDA" : kind == 1 ? "read of ID" : "halfword write of STEP_U",
+                         edge_index);
+        if (list[0].waits != expected_waits) bench::fail($sformatf("%s: %0d wait cycles, expected %0d", what, list[0].waits, expected_waits));
+        if (kind == 1 && list[0].read_data !== bench::expected_register(REG_ID))
+          bench::fail($sformatf("%s: reads %08h", what, list[0].read_data));
+        check_registers(what);
+      end
+    end
+    u_ahb.default_slave = 0;
   endtask
 
   task automatic test_reset_both();
@@ -1078,6 +1553,41 @@ module cerise_tb;
       check_status($sformatf("both resets, round %0d", i));
     end
     resets_in_scan_mode();
+    start_up_commit();
+  endtask
+
+  // Start-up: both resets low, hresetn released first, a word committed 2 to
+  // 20 hclk cycles later, and rst_n released 0.6 to 2 us after the commit. The
+  // first tile uses the committed word, not the reset defaults.
+  task automatic start_up_commit();
+    int  gaps[3] = '{2, 11, 20};
+    real waits_ns[3] = '{600.0, 1300.0, 2000.0};
+
+    for (int i = 0; i < 3; i++) begin
+      configuration_t word = bench::make_configuration(i == 1, 70, 66 + i, 62, 0, 24 + i, 'h444);
+      @(posedge clk);
+      #0.1;
+      assert_clk_reset();
+      assert_hclk_reset();
+      repeat (8) @(posedge hclk);
+      #0.1;
+      release_hclk_reset();
+      repeat (gaps[i]) @(posedge hclk);
+      #0.1;
+      configure(word);
+      #(waits_ns[i]);
+      @(posedge clk);
+      #0.1;
+      release_clk_reset();
+
+      bench::queue_tile(0, 64);
+      bench::queue_tile(1, 64);
+      u_source.offer_now();
+      send_sets(LENGTHS_REALISTIC);
+      finish_traffic($sformatf("start-up, rst_n %0.0f ns after the commit", waits_ns[i]));
+      check_registers($sformatf("start-up, rst_n %0.0f ns after the commit", waits_ns[i]));
+      check_status($sformatf("start-up, rst_n %0.0f ns after the commit", waits_ns[i]));
+    end
   endtask
 
   // With scan_mode high and scan_en low, each reset acts straight from its pin,
@@ -1110,7 +1620,8 @@ module cerise_tb;
           bench::fail($sformatf("scan_mode: the first access after hresetn was held %0d cycles", u_ahb.extended_cycles));
       end
     join
-    if (cl_rise != 4) bench::fail($sformatf("scan_mode: cl_X_ready first seen high at edge %0d after rst_n rose, expected 4", cl_rise));
+    if (cl_rise != SCAN_CL_READY_EDGE)
+      bench::fail($sformatf("scan_mode: cl_X_ready first seen high at edge %0d after rst_n rose, expected %0d", cl_rise, SCAN_CL_READY_EDGE));
     wait_clk(4);
     scan_mode = 1'b0;
 
@@ -1305,6 +1816,7 @@ module cerise_tb;
       for (int i = 0; i < count; i++) begin
         unit_t unit;
         logic [63:0] line = vector_units[i];
+        unit.delay = 0;
         unit.start = line[59];
         unit.last = line[58];
         unit.component = int'(line[57:56]);
@@ -1363,7 +1875,8 @@ module cerise_tb;
     endcase
 
     $display("FIGURE cycles %0d", cycle);
-    bench::note($sformatf("%0d beats, %0d words and %0d tile planes checked", beats_checked, words_checked, tiles_checked));
+    bench::note($sformatf("%0d beats, %0d words and %0d tile planes checked; since the last rst_n %s", beats_checked, words_checked, tiles_checked,
+                          bench::discard_summary()));
     if (beats_checked == 0 && test != "ahb") bench::fail("no beat was checked");
     if (fails == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d misses", test, fails);

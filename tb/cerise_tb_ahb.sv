@@ -19,20 +19,27 @@ module cerise_tb_ahb (
 
   import cerise_tb_pkg::*;
 
-  // Bus state: which slave owns the data phase, and the other slave's waits
+  // Bus state: which slave owns the data phase, and the other slave's waits.
+  // With a default slave, a cycle in which this slave is not selected gives
+  // the data phase to the default slave, whose HREADYOUT is high, also after
+  // hresetn.
   logic data_phase_ours = 1'b1;
+  bit   default_slave = 0;
   int   other_waits = 0;
   int   other_count = 0;
   int   extended_cycles = 0;
+  real  reset_fall_ns = -1.0;
 
   assign hready = data_phase_ours ? hreadyout : other_count == 0;
 
+  always @(negedge hresetn) reset_fall_ns = $realtime;
+
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      data_phase_ours <= 1'b1;
+      data_phase_ours <= !default_slave;
       other_count <= 0;
     end else if (hready) begin
-      data_phase_ours <= !(htrans[1] && !hsel);
+      data_phase_ours <= default_slave ? hsel : !(htrans[1] && !hsel);
       other_count <= htrans[1] && !hsel ? other_waits : 0;
     end else if (other_count > 0) begin
       other_count <= other_count - 1;
@@ -59,6 +66,8 @@ module cerise_tb_ahb (
     transfer.expect_error = 0;
     transfer.read_data = '0;
     transfer.error = 0;
+    transfer.allow_waits = 0;
+    transfer.waits = 0;
     return transfer;
   endfunction
 
@@ -89,13 +98,17 @@ module cerise_tb_ahb (
     end
   end
 
-  // Pipelined: each address phase overlaps the previous data phase
+  // Pipelined: each address phase overlaps the previous data phase. A data
+  // phase that ends at the first edge after hresetn fell is done normally, and
+  // the bus is idle after it.
   task automatic serve();
     int address_phase = 0;
     int data_phase = -1;
     bit response[$];
     bit ready_seen[$];
     bit ready_now;
+    bit in_reset;
+    real edge_ns = $realtime;
     logic [31:0] read_now;
 
     #0.01;
@@ -106,12 +119,14 @@ module cerise_tb_ahb (
       @(posedge hclk);
       ready_now = hready;
       read_now = hrdata;
-      if (!hresetn) begin
+      in_reset = !hresetn;
+      if (in_reset && !(reset_fall_ns > edge_ns && ready_now && data_phase >= 0)) begin
         bench::fail("AHB transfer cut by hresetn");
         #0.01;
         drive_idle();
         return;
       end
+      edge_ns = $realtime;
       if (data_phase < 0 && !ready_now) extended_cycles++;
       if (data_phase >= 0) begin
         response.push_back(hresp);
@@ -125,9 +140,13 @@ module cerise_tb_ahb (
         if (data_phase >= 0) begin
           request[data_phase].read_data = read_now;
           request[data_phase].error = response.size() > 0 && response[response.size() - 1];
-          check_response(request[data_phase], response, ready_seen);
+          request[data_phase].waits = check_response(request[data_phase], response, ready_seen);
           response.delete();
           ready_seen.delete();
+        end
+        if (in_reset) begin
+          drive_idle();
+          break;
         end
         data_phase = address_phase < request.size() ? address_phase : -1;
         if (address_phase < request.size()) address_phase++;
@@ -149,14 +168,24 @@ module cerise_tb_ahb (
     list = request;
   endtask
 
-  // OKAY is one zero-wait cycle, ERROR two cycles with hreadyout low then high
-  function automatic void check_response(transfer_t transfer, bit response[$], bit ready_seen[$]);
+  // OKAY is one zero-wait cycle, ERROR two cycles with hreadyout low then high.
+  // Where waits are allowed, cycles with hreadyout low and OKAY come first and
+  // are counted.
+  function automatic int check_response(transfer_t transfer, bit response[$], bit ready_seen[$]);
     string what = $sformatf("AHB read %03h size %0d", transfer.address, transfer.size);
+    int    waits = 0;
     if (transfer.write) what = $sformatf("AHB write %03h size %0d", transfer.address, transfer.size);
-    if (!transfer.select) return;
+    if (transfer.allow_waits) begin
+      while (response.size() > 1 && !response[0] && !ready_seen[0]) begin
+        void'(response.pop_front());
+        void'(ready_seen.pop_front());
+        waits++;
+      end
+    end
+    if (!transfer.select) return waits;
     if (!transfer.transfer[1]) begin
       if (response.size() != 1 || response[0]) bench::fail($sformatf("%s: IDLE or BUSY did not get a zero-wait OKAY", what));
-      return;
+      return waits;
     end
     if (transfer.expect_error) begin
       if (response.size() != 2 || response[0] != 1 || ready_seen[0] != 0 || response[1] != 1 || ready_seen[1] != 1)
@@ -165,6 +194,7 @@ module cerise_tb_ahb (
       if (response.size() != 1 || response[0] != 0)
         bench::fail($sformatf("%s: expected a zero-wait OKAY, saw %0d cycles ending with hresp %0d", what, response.size(), transfer.error));
     end
+    return waits;
   endfunction
 
   task automatic write(logic [11:0] address, logic [31:0] data);

@@ -111,6 +111,7 @@ module cerise_tb_coder #(
 
       // Code-length return
       if (sending && cl_valid && cl_ready) begin
+        if (beat == 0) bench::set_started(LANE, current.set_id);
         beat++;
         if (beat == current.beats) begin
           bench::set_completed(LANE, current.set_id, current.beats == LENGTHS);

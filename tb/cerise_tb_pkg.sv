@@ -37,9 +37,16 @@ package cerise_tb_pkg;
   // A set whose last beat is taken in cycle c is used by a tile whose first
   // unit is taken in cycle c - 5 or later (c - 6 in final, one stage more).
   // Near that point the general model accepts either set; the tables run
-  // checks the exact cycle.
+  // checks the exact cycle. A set that completes deep in a bank hold counts
+  // two write-side steps earlier, so a first unit that the hold keeps one
+  // step in front of the table read uses it, and there the rule is exact.
   localparam int SWAP_LEAD = 5;
   localparam int SWAP_WINDOW = 3;
+  localparam int HOLD_CREDIT = 2;
+
+  // Write-side steps around a tile's own steps where the model cannot tell
+  // whether the tile is in the rate lookup and trellis
+  localparam int BUSY_MARGIN = 2;
 
   // A committed word needs two handshakes between the clocks, well under this
   localparam real CROSSING_GUARD_NS = 300.0;
@@ -97,6 +104,7 @@ package cerise_tb_pkg;
     int             units;
     bit             closed;
     longint         first_write_side;
+    longint         last_write_side;
     longint         close_cycle;
     longint         accept_cycle[$];
     int             coefficient[LANES][$];
@@ -127,6 +135,7 @@ package cerise_tb_pkg;
   localparam int DATA_LARGE = 2;
   localparam int DATA_BOUND = 3;
   localparam int DATA_DRIFT = 4;
+  localparam int DATA_MODERATE = 5;
 
   // Run state
   bit     checking = 0;
@@ -165,11 +174,14 @@ package cerise_tb_pkg;
   bit [3:0] frame_errors;
   bit [3:0] load_errors;
 
-  // Rate sets
+  // Rate sets, with the first beat of every load and whether the write side
+  // moved in each cycle
   rate_set     sets[int];
   int          next_set_id = 0;
   completion_t completions[LANES][$];
+  completion_t set_starts[LANES][$];
   bit          set_used[LANES][int];
+  bit          moved_history[$];
 
   // Coder models, one per lane
   typedef struct {
@@ -204,14 +216,17 @@ package cerise_tb_pkg;
     bit          expect_error;
     logic [31:0] read_data;
     bit          error;
+    bit          allow_waits;
+    int          waits;
   } transfer_t;
 
-  // Transform source
+  // Transform source; a unit may wait a number of cycles before it is offered
   typedef struct {
     int coefficient[LANES];
     bit start;
     bit last;
     int component;
+    int delay;
   } unit_t;
 
   unit_t  unit_queue[$];
@@ -385,6 +400,7 @@ package cerise_tb_pkg;
         write_tile[lane] = 0;
         write_word[lane] = 0;
         completions[lane].delete();
+        set_starts[lane].delete();
       end
       have_applied = 0;
       held_valid = 0;
@@ -434,6 +450,14 @@ package cerise_tb_pkg;
       done.write_side = write_side;
       done.cycle = cycle;
       completions[lane].push_back(done);
+    endfunction
+
+    static function void set_started(int lane, int set_id);
+      completion_t start;
+      start.set_id = set_id;
+      start.write_side = write_side;
+      start.cycle = cycle;
+      set_starts[lane].push_back(start);
     endfunction
 
     static function void request_set(int lane, int set_id, int beats = LENGTHS, longint release_units = 0);
@@ -525,6 +549,7 @@ package cerise_tb_pkg;
           if ($urandom_range(7) == 0) return random_sign($urandom_range(40));
           return random_sign(240 + $urandom_range(15));
         end
+        DATA_MODERATE: return random_sign(12 + $urandom_range(18));
         default: begin
           scale = (lane == 0 ? 44.0 : lane == 3 ? 10.0 : 22.0) * activity;
           if ($urandom_range(99) < 25 + int'(20.0 / activity)) return 0;
@@ -592,6 +617,7 @@ package cerise_tb_pkg;
       end
 
       open_tile.units++;
+      open_tile.last_write_side = write_side;
       open_tile.accept_cycle.push_back(cycle);
       for (int lane = 0; lane < LANES; lane++) open_tile.coefficient[lane].push_back(coefficient[lane]);
       if (vector_mode) begin
@@ -776,17 +802,25 @@ package cerise_tb_pkg;
     endfunction
 
     // Sets that the tile may have used in one lane: the latest set complete
-    // before its first unit reached the rate lookup, and any set completing near it
+    // before its first unit reached the rate lookup and not discarded, and any
+    // set whose place against that point or whose discard is uncertain
     static function void compute_candidates(tile_t tile, int lane);
       longint lookup = tile.first_write_side + swap_lead();
       int ids[$];
-      int definite = -1;
+      bit found = 0;
 
-      foreach (completions[lane][i]) begin
-        if (completions[lane][i].write_side <= lookup - SWAP_WINDOW) definite = completions[lane][i].set_id;
-        else if (completions[lane][i].write_side <= lookup + SWAP_WINDOW) ids.push_back(completions[lane][i].set_id);
+      for (int i = completions[lane].size() - 1; i >= 0 && !found; i--) begin
+        longint point;
+        bit exact;
+        int dropped;
+        completion_point(completions[lane][i], point, exact);
+        if (exact ? point > lookup : point > lookup + SWAP_WINDOW) continue;
+        dropped = discarded(lane, i);
+        if (dropped == 1) continue;
+        ids.push_back(completions[lane][i].set_id);
+        if (dropped == 0 && (exact || point <= lookup - SWAP_WINDOW)) found = 1;
       end
-      ids.push_front(definite);
+      if (!found) ids.push_back(-1);
 
       foreach (ids[i]) begin
         candidate_t candidate = new();
@@ -807,6 +841,125 @@ package cerise_tb_pkg;
           end
         end
       end
+    endfunction
+
+    static function bit moved_at(longint at);
+      if (at < 0 || at >= moved_history.size()) return 1;
+      return moved_history[at];
+    endfunction
+
+    static function bit frozen_around(longint at, int earlier, int later);
+      for (longint c = at - earlier; c <= at + later; c++) begin
+        if (moved_at(c)) return 0;
+      end
+      return 1;
+    endfunction
+
+    // A set is used by a tile when this point is at most the tile's first write
+    // side plus the swap lead. Outside a hold the point is the write side of the
+    // last beat, with a window. Deep in a hold it is exact: the set is there
+    // before the write side takes its next step, and a first unit held in front
+    // of the table read has not entered the lookup.
+    static function void completion_point(completion_t done, output longint point, output bit exact);
+      if (moved_at(done.cycle)) begin
+        point = done.write_side;
+        exact = 0;
+      end else if (frozen_around(done.cycle, 2, 2)) begin
+        point = done.write_side - HOLD_CREDIT;
+        exact = 1;
+      end else begin
+        point = done.write_side - 1;
+        exact = 0;
+      end
+    endfunction
+
+    // Whether a tile is in the lane's rate lookup and trellis in the cycle after
+    // the write-side step at this position: 0 none, 1 one is, 2 too close to
+    // tell. Moving, a first unit in the register ahead of the table read already
+    // counts; in a hold only a tile that has entered the lookup does.
+    static function int lookup_busy(longint position, bit held);
+      int     result = 0;
+      longint lead = swap_lead();
+      foreach (tiles[i]) begin
+        longint first = tiles[i].first_write_side + lead + (held ? 2 : 1);
+        longint last = tiles[i].closed ? tiles[i].last_write_side + lead + 3 : 64'h3fffffffffffffff;
+        if (position >= first + BUSY_MARGIN && position <= last - BUSY_MARGIN) return 1;
+        if (position >= first - BUSY_MARGIN && position <= last + BUSY_MARGIN) result = 2;
+      end
+      return result;
+    endfunction
+
+    // Whether a complete set had become active before the first beat of the
+    // next load: 0 no, 1 yes, 2 too close to tell
+    static function int swapped_before(completion_t done, completion_t start);
+      longint point;
+      bit     exact;
+      int     result = 0;
+      longint lead = swap_lead();
+      longint position;
+
+      completion_point(done, point, exact);
+
+      // A tile start that took it
+      foreach (tiles[i]) begin
+        longint lookup = tiles[i].first_write_side + lead;
+        if (lookup + 1 > start.write_side - 1) continue;
+        if (exact) begin
+          if (point > lookup) continue;
+          if (lookup + 1 < done.write_side) result = 2;
+          else return 1;
+        end else begin
+          if (point <= lookup - SWAP_WINDOW) return 1;
+          if (point <= lookup + SWAP_WINDOW) result = 2;
+        end
+      end
+
+      // No tile in the lookup and trellis, moving or in a hold
+      position = done.write_side;
+      for (longint c = done.cycle; c <= start.cycle; c++) begin
+        int busy;
+        if (moved_at(c)) begin
+          if (c == start.cycle) break;
+          busy = lookup_busy(position, 0);
+          if (busy != 1 && !exact && position - done.write_side < SWAP_WINDOW) busy = 2;
+          position++;
+        end else busy = lookup_busy(position - 1, 1);
+        if (busy == 0) return 1;
+        if (busy == 2) result = 2;
+      end
+      return result;
+    endfunction
+
+    // A first beat in a bank hold discards a set that still waits for its swap:
+    // 0 kept, 1 discarded, 2 too close to tell
+    static function int discarded(int lane, int index);
+      completion_t done = completions[lane][index];
+      foreach (set_starts[lane][i]) begin
+        completion_t start = set_starts[lane][i];
+        int swapped;
+        if (start.cycle <= done.cycle) continue;
+        if (moved_at(start.cycle)) return 0;
+        swapped = swapped_before(done, start);
+        if (swapped == 1) return 0;
+        if (swapped == 0 && frozen_around(start.cycle, 1, 1)) return 1;
+        return 2;
+      end
+      return 0;
+    endfunction
+
+    // Sets since the last clk reset that a first beat in a hold discarded, and
+    // those where the model could not tell
+    static function string discard_summary();
+      int dropped = 0;
+      int unsure = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (completions[lane][i]) begin
+          int status = discarded(lane, i);
+          if (status == 1) dropped++;
+          if (status == 2) unsure++;
+        end
+      end
+      return $sformatf("%0d sets discarded in a hold, %0d uncertain", dropped, unsure);
     endfunction
 
     static function int swap_lead();
@@ -960,6 +1113,7 @@ package cerise_tb_pkg;
         end
         unit.start = start && i == 0;
         unit.last = last && i == units - 1;
+        unit.delay = 0;
         unit.component = i == 0 || !scramble_components ? component : $urandom_range(3);
         unit_queue.push_back(unit);
       end

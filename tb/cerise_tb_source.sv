@@ -57,6 +57,9 @@ module cerise_tb_source (
       if (unit_queue.size() == 0) tu_valid <= 1'b0;
       else if (tu_valid && !tu_ready) begin
         if ($urandom_range(99) < source_drop_percent) tu_valid <= 1'b0;
+      end else if (unit_queue[0].delay > 0) begin
+        unit_queue[0].delay--;
+        tu_valid <= 1'b0;
       end else begin
         accumulator += source_load_percent;
         if (accumulator >= 100) begin
