@@ -305,7 +305,7 @@ module cerise_tb;
   task automatic clk_reset_after_edge();
     @(posedge clk);
     #0.001;
-    if (checking && clk_outputs() !== '0) bench::fail($sformatf("%s high after the first clk edge of rst_n", clk_output_names(clk_outputs())));
+    if (checking && clk_outputs() !== '0) bench::fail($sformatf("rst_n:%s high after its first clk edge", clk_output_names(clk_outputs())));
     clk_reset_model();
   endtask
 
@@ -930,8 +930,8 @@ module cerise_tb;
           bench::fail($sformatf("lane %s: a set that completed in the hold was used by the tile whose first unit was taken %0d cycles before it",
                                 bench::lane_name(lane), steps));
       end
-      bench::note($sformatf("hold case with a gap of %0d: first unit taken %0d cycles before the hold, the new set %s", gap, steps,
-                            expect_new ? "used" : "not used"));
+      if (expect_new) bench::note($sformatf("hold case with a gap of %0d: first unit taken %0d cycles before the hold, the new set used", gap, steps));
+      else bench::note($sformatf("hold case with a gap of %0d: first unit taken %0d cycles before the hold, the new set not used", gap, steps));
     end
   endtask
 
@@ -949,7 +949,10 @@ module cerise_tb;
       longint hold_write_side;
       longint limit;
       bit     loading;
-      string  what = complete ? "second set complete in the hold" : "second set loading when the hold ends";
+      string  what;
+
+      if (complete) what = "second set complete in the hold";
+      else what = "second set loading when the hold ends";
 
       clk_reset(16);
       for (int lane = 0; lane < LANES; lane++) begin
@@ -988,7 +991,8 @@ module cerise_tb;
         foreach (tiles[held_tile].candidates[lane][k]) begin
           if (tiles[held_tile].candidates[lane][k].alive && tiles[held_tile].candidates[lane][k].set_id == expected) used = 1;
         end
-        if (!used) bench::fail($sformatf("lane %s, %s: the held tile did not use the %s set", bench::lane_name(lane), what, complete ? "second" : "earlier"));
+        if (!used && complete) bench::fail($sformatf("lane %s, %s: the held tile did not use the second set", bench::lane_name(lane), what));
+        if (!used && !complete) bench::fail($sformatf("lane %s, %s: the held tile did not use the set active before the hold", bench::lane_name(lane), what));
         if (set_used[lane].exists(dear_set[lane])) bench::fail($sformatf("lane %s, %s: the discarded set was used", bench::lane_name(lane), what));
       end
     end
@@ -1287,8 +1291,8 @@ module cerise_tb;
       #0.001;
       after = clk_outputs();
       if (at_edge !== previous)
-        bench::fail($sformatf("rst_n %0d ps before a clk edge: %s changed before the edge", leads_ps[i], clk_output_names(at_edge ^ previous)));
-      if (after !== '0) bench::fail($sformatf("rst_n %0d ps before a clk edge: %s still high after the edge", leads_ps[i], clk_output_names(after)));
+        bench::fail($sformatf("rst_n %0d ps before a clk edge:%s changed before the edge", leads_ps[i], clk_output_names(at_edge ^ previous)));
+      if (after !== '0) bench::fail($sformatf("rst_n %0d ps before a clk edge:%s still high after the edge", leads_ps[i], clk_output_names(after)));
       clk_reset_model();
       while (cycle < fall_cycle + 16) @(posedge clk);
       #0.1;
@@ -1519,8 +1523,10 @@ module cerise_tb;
         item.allow_waits = 1;
         list.push_back(item);
         u_ahb.burst(list);
-        what = $sformatf("%s at edge %0d after hresetn rose", kind == 0 ? "write of LAMBDA" : kind == 1 ? "read of ID" : "halfword write of STEP_U",
-                         edge_index);
+        if (kind == 0) what = "write of LAMBDA";
+        else if (kind == 1) what = "read of ID";
+        else what = "halfword write of STEP_U";
+        what = $sformatf("%s at edge %0d after hresetn rose", what, edge_index);
         if (list[0].waits != expected_waits) bench::fail($sformatf("%s: %0d wait cycles, expected %0d", what, list[0].waits, expected_waits));
         if (kind == 1 && list[0].read_data !== bench::expected_register(REG_ID))
           bench::fail($sformatf("%s: reads %08h", what, list[0].read_data));
