@@ -290,12 +290,14 @@ module cerise_tb;
   int     clk_reset_edges = 0;
   int     hclk_reset_edges = 0;
 
+  // With scan_mode high the pins act directly, and the outputs fall at once.
   task automatic assert_clk_reset();
     logic [8:0] previous = clk_outputs();
     rst_n = 1'b0;
     drain_writes();
     #0.05;
-    if (checking && clk_outputs() !== previous)
+    if (checking && scan_mode && clk_outputs() !== '0) bench::fail($sformatf("scan_mode: rst_n left%s high", clk_output_names(clk_outputs())));
+    if (checking && !scan_mode && clk_outputs() !== previous)
       bench::fail($sformatf("rst_n fell between clk edges and changed%s at once, before the next edge", clk_output_names(clk_outputs() ^ previous)));
     fork
       clk_reset_after_edge();
@@ -337,7 +339,9 @@ module cerise_tb;
     hresetn = 1'b0;
     bench::hclk_reset_asserted();
     #0.05;
-    if (checking && ahb_hreadyout !== previous) bench::fail("hresetn fell between hclk edges and changed ahb_hreadyout at once, before the next edge");
+    if (checking && scan_mode && ahb_hreadyout !== 1'b0) bench::fail("scan_mode: hresetn left ahb_hreadyout high");
+    if (checking && !scan_mode && ahb_hreadyout !== previous)
+      bench::fail("hresetn fell between hclk edges and changed ahb_hreadyout at once, before the next edge");
     fork
       hclk_reset_after_edge();
     join_none
