@@ -1481,17 +1481,18 @@ module cerise_tb;
 
   // On a bus whose default slave answers while no data phase of this slave is
   // open, an address phase at edge 1, 2, 3 or 4 after hresetn rises is taken.
-  // Its data phase waits with ahb_hreadyout low until the slave is out of
-  // reset, which is low at the first three edges and high at the fourth, and
-  // then the access is done: a write lands, a read returns the register and a
-  // bad access gets the two-cycle ERROR.
+  // ahb_hreadyout of an idle slave is low at the first three edges and high at
+  // the fourth, where the slave is out of reset. A data phase waits with
+  // ahb_hreadyout low and is then done as if its address phase had been at
+  // the fourth edge: a write lands, a read returns the register and a bad
+  // access gets the two-cycle ERROR.
   task automatic access_after_hclk_reset();
     u_ahb.default_slave = 1;
     for (int edge_index = 1; edge_index <= HREADYOUT_EDGE; edge_index++) begin
       for (int kind = 0; kind < 4; kind++) begin
         transfer_t list[$];
         transfer_t item;
-        int        expected_waits = edge_index < HREADYOUT_EDGE ? HREADYOUT_EDGE - 1 - edge_index : 0;
+        int        expected_waits = HREADYOUT_EDGE - edge_index;
         string     what;
 
         @(posedge hclk);
