@@ -186,6 +186,7 @@ Requests that meet
    framing error                                       as in the specification's table; the sticky bit is set
    `rst_n` during a configuration transfer             the word in flight is taken whole or not at all; the committed word is resent
    `hresetn` during a configuration transfer           `clk` takes the word in flight whole; the default word follows
+   `hresetn` with no transfer in flight                after an odd number of words sent, `clk` takes the last word again; the default word follows
    `hresetn` during a status transfer                  `hclk` takes the status word whole or the next one
    address phase at edges 1 to 3 after `hresetn` rises held with its data phase extended, then done as any transfer
    first unit after `rst_n`                            waits until the first word has arrived; `tu_ready` is low until then

@@ -424,7 +424,14 @@ word that shows it held has been taken by `hclk`, so `STATUS.PENDING` never
 reads 0 between a commit and its apply. An `hresetn` that lands while `clk`
 waits to acknowledge returns the request toggle to its reset value. The
 `clk` side then keeps the captured word and does not acknowledge it, and takes
-the default word that follows.
+the default word that follows. An `hresetn` with no transfer in flight also
+returns the request toggle to low. If the toggle was high, which it is after
+an odd number of words sent since power-up (resends included), `clk` takes
+the change as a request and captures the transfer register again, which still
+holds the last word sent, before the default word follows. That word's
+parameters are already in use, but it is held and counted like any other word,
+so a frame start before the default word arrives applies it again and
+advances `STATUS.APPLIED`.
 
 Resets
 ------
