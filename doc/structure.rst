@@ -26,7 +26,7 @@ crossing. Every lane is the same module, and the bank controls likewise.
    `cerise_ahb_slave`        AHB-Lite slave and register file on `hclk`
    `cerise_config_send`      `hclk` side: committed word, transfer register, word needed, status capture
    `cerise_config_receive`   `clk` side: capture, held word, status transfer register
-   `cerise_reset_sync`       two-stage reset synchronizer with the `scan_mode` bypass
+   `cerise_reset_sync`       three-stage reset synchronizer with the `scan_mode` bypass
    `cerise_sync`             two-flop synchronizer
    `cerise_clock_gate`       the kit's integrated clock gate (ICGx1) with its test enable
    ========================= ==========================================================================
