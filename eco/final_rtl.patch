@@ -19,7 +19,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
  
    localparam logic [3:0] ID       = 4'd0;
    localparam logic [3:0] CONTROL  = 4'd1;
-@@ -97,6 +97,7 @@
+@@ -98,6 +98,7 @@
  
    // Register file
    logic        rdoq_enable;
@@ -27,7 +27,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
    logic [11:0] step_y;
    logic [11:0] step_u;
    logic [11:0] step_v;
-@@ -116,6 +117,7 @@
+@@ -117,6 +118,7 @@
  
    always_ff @(posedge field_clk[CONTROL]) begin
      rdoq_enable <= reset | ahb_hwdata[0];
@@ -35,7 +35,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
    end
  
    always_ff @(posedge field_clk[STEP_Y]) begin
-@@ -142,7 +144,7 @@
+@@ -143,7 +145,7 @@
      dshift <= reset ? 12'h444 : ahb_hwdata[11:0];
    end
  
@@ -44,7 +44,7 @@ diff -ruN a/rtl/cerise_ahb_slave.sv b/rtl/cerise_ahb_slave.sv
  
    // Read select
    // The read data register is loaded at the end of the address phase, the
-@@ -153,7 +155,7 @@
+@@ -154,7 +156,7 @@
    always_comb begin
      case (start_index)
        ID:       read_value = ID_VALUE;
@@ -627,7 +627,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
    );
  
    // Lanes and banks
-@@ -280,6 +282,7 @@
+@@ -281,6 +283,7 @@
      .u_shift       (u_shift[0]),
      .u_lambda      (u_lambda[0]),
      .u_rdoq        (u_rdoq[0]),
@@ -635,7 +635,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
      .cl_valid      (cl_valid[0]),
      .cl_ready      (cl_ready[0]),
      .cl_data       (cl_data[0]),
-@@ -309,6 +312,7 @@
+@@ -310,6 +313,7 @@
      .u_shift       (u_shift[1]),
      .u_lambda      (u_lambda[1]),
      .u_rdoq        (u_rdoq[1]),
@@ -643,7 +643,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
      .cl_valid      (cl_valid[1]),
      .cl_ready      (cl_ready[1]),
      .cl_data       (cl_data[1]),
-@@ -338,6 +342,7 @@
+@@ -339,6 +343,7 @@
      .u_shift       (u_shift[2]),
      .u_lambda      (u_lambda[2]),
      .u_rdoq        (u_rdoq[2]),
@@ -651,7 +651,7 @@ diff -ruN a/rtl/cerise_rdoq.sv b/rtl/cerise_rdoq.sv
      .cl_valid      (cl_valid[2]),
      .cl_ready      (cl_ready[2]),
      .cl_data       (cl_data[2]),
-@@ -367,6 +372,7 @@
+@@ -368,6 +373,7 @@
      .u_shift       (u_shift[3]),
      .u_lambda      (u_lambda[3]),
      .u_rdoq        (u_rdoq[3]),

@@ -58,18 +58,19 @@ module cerise_ahb_slave (
   // phase taken then is held, with its data phase extended, and started at the
   // first edge out of reset. The flag clears while the pin is low, when no
   // master may address the slave, so it is known after power-up. An address
-  // phase at the first edge after the pin rises still sees the early reset
-  // high at the next edge, so a flag set at the last edge is kept.
+  // phase at the first edge after the pin rises can still see the early reset
+  // high at the next two edges (three if the first stage releases an edge
+  // late), so a flag set at either of the last two edges is kept.
   logic held;
-  logic last_take;
+  logic [1:0] last_take;
 
   always_ff @(posedge hclk) begin
-    last_take <= take;
+    last_take <= {last_take[0], take};
   end
 
   always_ff @(posedge hclk) begin
     if (reset) begin
-      held <= take | (held & (last_take | ~early_reset));
+      held <= take | (held & (|last_take | ~early_reset));
     end else begin
       held <= 1'b0;
     end

@@ -11,7 +11,7 @@ module cerise_lane #(
   input  logic        reset,
   input  logic        test_enable,
   input  logic        hold,
-  input  logic        hold_next,
+  input  logic        bank_blocks,
 
   input  logic        u_valid,
   input  logic [13:0] u_coef,
@@ -156,7 +156,7 @@ module cerise_lane #(
     .cl_last       (cl_last),
     .cl_ready      (cl_ready),
     .load_err      (load_err),
-    .hold_next     (hold_next),
+    .bank_blocks   (bank_blocks),
     .swap_at_start (swap_at_start),
     .lookup_idle   (lookup_idle),
     .active_valid  (active_valid),

@@ -6,7 +6,8 @@
 // input register, which keeps the port's input delay off the table logic. A
 // complete set is copied into the active set through one clock gate at a tile
 // start or while no tile is open, and until then the port is not ready, except
-// in the bank hold, where a new set's first beat discards the waiting set.
+// while the lane's own bank keeps the bank hold on. A set taken then is counted
+// and dropped, and the waiting set is kept.
 module cerise_rate_table #(
   parameter int RATE_ENTRIES = 32
 ) (
@@ -20,7 +21,7 @@ module cerise_rate_table #(
   output logic                         cl_ready,
   output logic                         load_err,
 
-  input  logic                         hold_next,
+  input  logic                         bank_blocks,
   input  logic                         swap_at_start,
   input  logic                         lookup_idle,
 
@@ -187,29 +188,37 @@ module cerise_rate_table #(
     assign next_run_step[entry] = run_step_entry;
   end
 
-  // Swap
+  // Swap and drop
   // The bank hold can wait for a coder that reads on only once its lengths are
-  // taken, so in the hold the port stays ready with a set waiting. A first beat
-  // taken then discards the waiting set, unless that set swaps in the same
-  // cycle, before the beat reaches the entries.
+  // taken. While this lane's bank keeps the hold on, the port stays ready with
+  // a set waiting, and a set that starts then is counted but never written,
+  // to its last beat, so the waiting set survives. A set whose first beat comes
+  // in the cycle of a swap is written as usual.
   logic waiting;
   logic swap;
+  logic dropping;
+  logic drop;
   logic next_waiting;
+  logic next_dropping;
 
   assign swap = waiting && (swap_at_start || lookup_idle);
-  assign next_waiting = (waiting && !swap && !take) || (take && final_beat);
+  assign drop = take && (dropping || (waiting && !swap));
+  assign next_waiting = (waiting && !swap) || (take && final_beat && !drop);
+  assign next_dropping = (dropping || drop) && !(take && cl_last);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
       waiting <= 1'b0;
+      dropping <= 1'b0;
       cl_ready <= 1'b0;
       active_valid <= 1'b0;
       load_err <= 1'b0;
     end else begin
-      beat_valid <= take;
+      beat_valid <= take && !drop;
       waiting <= next_waiting;
-      cl_ready <= !next_waiting || hold_next;
+      dropping <= next_dropping;
+      cl_ready <= !next_waiting || next_dropping || bank_blocks;
       active_valid <= active_valid || swap;
       load_err <= load_err || (take && cl_last && !final_beat);
     end

@@ -255,6 +255,7 @@ module cerise_rdoq #(
   logic [3:0]       wr_claim_next;
   logic [3:0]       hold_req;
   logic [3:0]       target_empty;
+  logic [3:0]       bank_blocks;
   logic [3:0]       rd_valid;
   logic [3:0]       rd_ready;
   logic [3:0][15:0] rd_data;
@@ -270,7 +271,7 @@ module cerise_rdoq #(
     .reset         (lane_reset[0]),
     .test_enable   (scan_en),
     .hold          (hold),
-    .hold_next     (hold_next),
+    .bank_blocks   (bank_blocks[0]),
     .u_valid       (u_valid[0]),
     .u_coef        (u_coef[0]),
     .u_first       (u_first[0]),
@@ -299,7 +300,7 @@ module cerise_rdoq #(
     .reset         (lane_reset[1]),
     .test_enable   (scan_en),
     .hold          (hold),
-    .hold_next     (hold_next),
+    .bank_blocks   (bank_blocks[1]),
     .u_valid       (u_valid[1]),
     .u_coef        (u_coef[1]),
     .u_first       (u_first[1]),
@@ -328,7 +329,7 @@ module cerise_rdoq #(
     .reset         (lane_reset[2]),
     .test_enable   (scan_en),
     .hold          (hold),
-    .hold_next     (hold_next),
+    .bank_blocks   (bank_blocks[2]),
     .u_valid       (u_valid[2]),
     .u_coef        (u_coef[2]),
     .u_first       (u_first[2]),
@@ -357,7 +358,7 @@ module cerise_rdoq #(
     .reset         (lane_reset[3]),
     .test_enable   (scan_en),
     .hold          (hold),
-    .hold_next     (hold_next),
+    .bank_blocks   (bank_blocks[3]),
     .u_valid       (u_valid[3]),
     .u_coef        (u_coef[3]),
     .u_first       (u_first[3]),
@@ -456,6 +457,7 @@ module cerise_rdoq #(
 
   assign first_next = hold ? |(wr_valid & wr_first) : |wr_claim_next;
   assign hold_next = (first_next & ~&target_empty) | |hold_req;
+  assign bank_blocks = {4{first_next}} & ~target_empty;
 
   always_ff @(posedge clk) begin
     if (input_reset) begin
