@@ -24,7 +24,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
 --- a/tb/cerise_tb.sv
 +++ b/tb/cerise_tb.sv
-@@ -1023,10 +1023,10 @@
+@@ -1031,10 +1031,10 @@
  
    task automatic test_config();
      configuration_t first = bench::make_configuration(1, 18, 26, 30, 9, 14, 'h432);
@@ -37,7 +37,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
      transfer_t list[$];
      longint base;
      longint limit;
-@@ -1104,6 +1104,7 @@
+@@ -1112,6 +1112,7 @@
      check_status("queued commits");
      check_registers("queued commits");
      component_during_hold();
@@ -45,7 +45,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
    endtask
  
    // The component of a tile is its first unit's, also when the bank hold keeps
-@@ -1747,8 +1748,11 @@
+@@ -1863,8 +1864,11 @@
      u_ahb.read_check(REG_COMMIT, 32'h0, "COMMIT after a commit");
    endtask
  
@@ -58,7 +58,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
    logic [31:0] vector_configuration [0:FIELDS - 1];
    logic [7:0]  vector_tables [0:4 * LENGTHS - 1];
    logic [63:0] vector_units [0:32767];
-@@ -1764,18 +1768,24 @@
+@@ -1880,18 +1884,24 @@
    task automatic test_vectors();
      string names[$] = '{"bound_lambda", "component_uv", "fold_entries", "framing", "r1_merge_keep", "r1_merge_zero", "r2_nonmonotone",
                          "r4_saturation", "random_mixed", "rdoq_off", "saturation_drop"};
@@ -86,7 +86,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
            missing = 1;
          end
        end
-@@ -1789,11 +1799,17 @@
+@@ -1905,11 +1915,17 @@
        $readmemh({folder, "levels.hex"}, vector_expected);
        count = int'(vector_count[0]);
        if (count <= 0 || count > 32768 || vector_units[count - 1] == '1 || vector_tables[4 * LENGTHS - 1] == 8'hff) begin
@@ -105,7 +105,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
        // Reset, configuration and the four sets before the first unit
        if (first) start(setup, -1);
        else begin
-@@ -1813,6 +1829,7 @@
+@@ -1929,6 +1945,7 @@
        for (int i = 0; i < count; i++) vector_levels.push_back(int'(vector_expected[i]));
        vector_index = 0;
        vector_mode = 1;
@@ -113,7 +113,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
        for (int i = 0; i < count; i++) begin
          unit_t unit;
          logic [63:0] line = vector_units[i];
-@@ -1826,12 +1843,21 @@
+@@ -1942,12 +1959,21 @@
          unit.coefficient[3] = int'($signed(line[13:0]));
          unit_queue.push_back(unit);
        end
@@ -158,7 +158,7 @@ diff -ruN a/tb/cerise_tb_pkg.sv b/tb/cerise_tb_pkg.sv
        words_checked = 0;
        tiles_checked = 0;
        compare_spread_max = 0;
-@@ -643,12 +645,6 @@
+@@ -650,12 +652,6 @@
        value = saturated ? 65535 : int'(shifted);
      endfunction
  
@@ -171,7 +171,7 @@ diff -ruN a/tb/cerise_tb_pkg.sv b/tb/cerise_tb_pkg.sv
      static function bit better(bit saturated, longint cost, bit best_saturated, longint best_cost);
        if (saturated != best_saturated) return !saturated;
        return cost < best_cost;
-@@ -732,7 +728,15 @@
+@@ -739,7 +735,15 @@
          distortion(magnitude, shift, value[2], saturated[2]);
          for (int node = 0; node < 3; node++) begin
            int index;
@@ -188,7 +188,7 @@ diff -ruN a/tb/cerise_tb_pkg.sv b/tb/cerise_tb_pkg.sv
            index = magnitude_of[node] < rate_entries ? magnitude_of[node] : rate_entries;
            rate_after_value[node] = node < 2 ? set.value_value[index > 0 ? index - 1 : 0] : set.zero_run[0];
            rate_after_zero[node] = node < 2 ? set.value_zero[index > 0 ? index - 1 : 0] : 0;
-@@ -988,6 +992,7 @@
+@@ -995,6 +999,7 @@
        beat = read_beat_index[lane];
        beats = 4 * tile.words();
        beats_checked++;

@@ -1430,6 +1430,111 @@ module cerise_tb;
     $display("FIGURE reset_hclk_extended_cycles %0d", extended_max);
     hclk_reset_at_edge();
     access_after_hclk_reset();
+    hclk_reset_toggle_parity();
+  endtask
+
+  // hresetn with no transfer in flight, at a known parity of the request
+  // toggle. Both resets with rst_n released first make the default word the
+  // only word sent, and each commit after it adds one. With an odd count the
+  // toggle is high, so clk takes the last word sent again when hresetn
+  // returns the toggle to low. A Y frame start while hresetn is still low
+  // applies that word, and STATUS.APPLIED then advances by 2 once the default
+  // word that follows is applied too. With an even count it advances by 1.
+  task automatic hclk_reset_toggle_parity();
+    configuration_t words[2];
+    logic [31:0] status;
+    int applied_before;
+    int advance;
+
+    // The hclk reset acts at the second hclk edge after the pin falls, and
+    // clk takes the toggle through two stages and captures at the third edge.
+    real taken_again_ns = 4.0 * hclk_half_ns + 4.0 * clk_period_ns;
+
+    words[0] = bench::make_configuration(1, 44, 20, 26, 6, 40, 'h343);
+    words[1] = bench::make_configuration(1, 14, 52, 30, 11, 90, 'h125);
+    for (int commits = 0; commits <= 2; commits++) begin
+      int          sent = 1 + commits;
+      bit          odd = sent % 2 == 1;
+      string       what = $sformatf("hresetn after %0d %s sent", sent, sent == 1 ? "word" : "words");
+      real         fall_ns;
+      real         frame_start_ns;
+      real         release_ns;
+      longint      limit;
+      configuration_t last_sent = bench::default_configuration();
+
+      // Parity pinned: the clk side is out of reset before hresetn rises, so
+      // no resend is acknowledged without a capture
+      @(posedge clk);
+      #0.1;
+      assert_clk_reset();
+      assert_hclk_reset();
+      repeat (16) @(posedge clk);
+      #0.1;
+      release_clk_reset();
+      repeat (24) @(posedge hclk);
+      #0.1;
+      release_hclk_reset();
+      send_sets(LENGTHS_REALISTIC);
+      wait_sets();
+      wait_landed();
+      bench::queue_tile(0, 64);
+      bench::queue_tile(1, 64);
+      finish_traffic({what, ", start-up"});
+
+      // Each commit is applied at a frame start before the next one
+      for (int c = 0; c < commits; c++) begin
+        configure(words[c]);
+        last_sent = words[c];
+        wait_landed();
+        bench::queue_tile(0, 64);
+        bench::queue_tile(2, 64);
+        finish_traffic($sformatf("%s, commit %0d applied", what, c + 1));
+      end
+      check_status({what, ", before it"});
+      u_ahb.read(REG_STATUS, status);
+      if (status[1:0] != 2'b00) bench::fail($sformatf("%s: STATUS reads %08h before it, a transfer is in flight or a word held", what, status));
+      applied_before = int'(status[23:16]);
+
+      // hresetn held low over a Y frame start that follows a U or V tile
+      @(posedge hclk);
+      #0.1;
+      fall_ns = $realtime;
+      assert_hclk_reset();
+      repeat (20) @(posedge hclk);
+      if (odd) bench::word_taken_again(last_sent);
+      bench::queue_tile(0, 64);
+      frame_start_ns = -1.0;
+      limit = cycle + 200;
+      while (frame_start_ns < 0.0 && cycle < limit) begin
+        @(posedge clk);
+        if (tu_valid && tu_ready && tu_tile_start) frame_start_ns = $realtime;
+      end
+      wait_clk(4);
+      @(posedge hclk);
+      #0.1;
+      release_ns = $realtime;
+      release_hclk_reset();
+      if (frame_start_ns < 0.0) bench::fail($sformatf("%s: the Y tile's first unit was not taken while hresetn was low", what));
+      else if (frame_start_ns - fall_ns < taken_again_ns || release_ns - frame_start_ns < 2.0 * clk_period_ns)
+        bench::fail($sformatf("%s: the frame start at %0.3f ns missed the window from %0.3f ns to %0.3f ns", what, frame_start_ns,
+                              fall_ns + taken_again_ns, release_ns - 2.0 * clk_period_ns));
+
+      // The default word follows and waits for the next frame start
+      check_status({what, ", default word held"});
+      check_registers({what, ", default word held"});
+      u_ahb.read(REG_STATUS, status);
+      advance = int'(status[23:16]) - applied_before;
+      if (advance != int'(odd))
+        bench::fail($sformatf("%s: STATUS.APPLIED advanced by %0d at the frame start in hresetn, expected %0d", what, advance, int'(odd)));
+      bench::queue_tile(2, 64);
+      bench::queue_tile(0, 64);
+      finish_traffic({what, ", default word applied"});
+      check_status({what, ", default word applied"});
+      u_ahb.read(REG_STATUS, status);
+      advance = int'(status[23:16]) - applied_before;
+      if (advance != 1 + int'(odd))
+        bench::fail($sformatf("%s: STATUS.APPLIED advanced by %0d over both frame starts, expected %0d", what, advance, 1 + int'(odd)));
+    end
   endtask
 
   // hresetn falls a few tens of ps before the hclk edge that ends a read's

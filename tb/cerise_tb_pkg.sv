@@ -429,6 +429,13 @@ package cerise_tb_pkg;
       word_event();
     endfunction
 
+    // An hresetn with the request toggle high: clk takes the last word sent
+    // again and holds it like any other word
+    static function void word_taken_again(configuration_t word);
+      held = word;
+      held_valid = 1;
+    endfunction
+
     // Rate sets
 
     static function int register_set(int lengths[LENGTHS]);
