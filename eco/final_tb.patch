@@ -45,7 +45,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
    endtask
  
    // The component of a tile is its first unit's, also when the bank hold keeps
-@@ -1863,8 +1864,11 @@
+@@ -1865,8 +1866,11 @@
      u_ahb.read_check(REG_COMMIT, 32'h0, "COMMIT after a commit");
    endtask
  
@@ -58,7 +58,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
    logic [31:0] vector_configuration [0:FIELDS - 1];
    logic [7:0]  vector_tables [0:4 * LENGTHS - 1];
    logic [63:0] vector_units [0:32767];
-@@ -1880,18 +1884,24 @@
+@@ -1882,18 +1886,24 @@
    task automatic test_vectors();
      string names[$] = '{"bound_lambda", "component_uv", "fold_entries", "framing", "r1_merge_keep", "r1_merge_zero", "r2_nonmonotone",
                          "r4_saturation", "random_mixed", "rdoq_off", "saturation_drop"};
@@ -86,7 +86,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
            missing = 1;
          end
        end
-@@ -1905,11 +1915,17 @@
+@@ -1907,11 +1917,17 @@
        $readmemh({folder, "levels.hex"}, vector_expected);
        count = int'(vector_count[0]);
        if (count <= 0 || count > 32768 || vector_units[count - 1] == '1 || vector_tables[4 * LENGTHS - 1] == 8'hff) begin
@@ -105,7 +105,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
        // Reset, configuration and the four sets before the first unit
        if (first) start(setup, -1);
        else begin
-@@ -1929,6 +1945,7 @@
+@@ -1931,6 +1947,7 @@
        for (int i = 0; i < count; i++) vector_levels.push_back(int'(vector_expected[i]));
        vector_index = 0;
        vector_mode = 1;
@@ -113,7 +113,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
        for (int i = 0; i < count; i++) begin
          unit_t unit;
          logic [63:0] line = vector_units[i];
-@@ -1942,12 +1959,21 @@
+@@ -1944,12 +1961,21 @@
          unit.coefficient[3] = int'($signed(line[13:0]));
          unit_queue.push_back(unit);
        end

@@ -1455,12 +1455,14 @@ module cerise_tb;
     for (int commits = 0; commits <= 2; commits++) begin
       int          sent = 1 + commits;
       bit          odd = sent % 2 == 1;
-      string       what = $sformatf("hresetn after %0d %s sent", sent, sent == 1 ? "word" : "words");
+      string       what = $sformatf("hresetn after %0d words sent", sent);
       real         fall_ns;
       real         frame_start_ns;
       real         release_ns;
       longint      limit;
       configuration_t last_sent = bench::default_configuration();
+
+      if (sent == 1) what = "hresetn after 1 word sent";
 
       // Parity pinned: the clk side is out of reset before hresetn rises, so
       // no resend is acknowledged without a capture
