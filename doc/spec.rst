@@ -426,7 +426,7 @@ waits to acknowledge returns the request toggle to its reset value. The
 `clk` side then keeps the captured word and does not acknowledge it, and takes
 the default word that follows. An `hresetn` with no transfer in flight also
 returns the request toggle to low. If the toggle was high, which it is after
-an odd number of words sent since power-up (resends included), `clk` takes
+an odd number of words sent since the last `hresetn` (resends included), `clk` takes
 the change as a request and captures the transfer register again, which still
 holds the last word sent, before the default word follows. That word's
 parameters are already in use, but it is held and counted like any other word,
