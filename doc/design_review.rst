@@ -60,7 +60,7 @@ it.
    * - R9
      - A new set's first beats overwrite a complete set between its last beat and the swap.
      - medium
-     - cl_X_ready is low while a complete set waits for its swap, outside the bank hold.
+     - cl_X_ready is low while a complete set waits for its swap, except while the lane's own bank keeps the bank hold on, when a new set is taken and dropped.
      - ``tables``
    * - R10
      - A register behind a closed clock gate misses its reset (hresetn with the bus idle keeps step width 40).

@@ -235,6 +235,9 @@ Both resets are active low and may be asserted asynchronously, alone or
 together. Each is synchronized inside the block. A reset must be held low at
 the pin for at least its minimum length, with both clocks running, because
 that length also covers the handshake of the crossing into the other domain.
+At power-up `hresetn` must be low no later than `rst_n` is released, so that
+the configuration crossing's request toggle has its reset value before the
+`clk` side leaves reset.
 
 .. table:: Minimum reset lengths (Cerise-RDOQ specification, section Resets)
 
@@ -267,8 +270,9 @@ has arrived from `hclk`. The default word is sent by itself once `hresetn`
 has ended, so software writes the registers and `COMMIT` only to change the
 defaults. The coder returns one set of code lengths per lane after each tile
 that it has read. It may wait until that set has been taken before it reads
-the next tile, because `cl_X_ready` stays high during the bank hold. A set
-sent during the hold while an earlier set still waits replaces that set. Until
+the next tile, because `cl_X_ready` stays high while the lane's bank keeps the
+bank hold on. A set sent then while an earlier set still waits is dropped, and
+the earlier set is used. Until
 a lane has a set, it writes the plain quantizer levels.
 
 Power

@@ -94,16 +94,17 @@ magnitude or run length 1 to 48, with `cl_X_last` on the 144th. A set whose
 discarded at its `cl_X_last` and sets `STATUS.LOAD_ERR` for that lane. Beats
 after the 144th up to the marked one belong to the discarded set.
 
-`cl_X_ready` is low during reset. Outside the bank hold it is also low while a
-complete set waits for its swap, which includes the cycle after every complete
-set. In every cycle of the bank hold it is high. The swap happens at the next
+`cl_X_ready` is low during reset. It is also low while a complete set waits for
+its swap, which includes the cycle after every complete set, except in a cycle
+in which the lane's own bank keeps the bank hold on. The swap happens at the next
 tile start to reach the lane's rate lookup, at once if no tile is open in the
 lane's rate lookup and trellis stages, or at once in the bank hold while a
 tile's first unit waits one stage in front of the rate lookup. A set that
 completes in the same cycle in which a tile start reaches the rate lookup
-waits for the next tile start (or for no tile to be open). The first length of
-a set taken in the bank hold while a complete set waits discards the waiting
-set, unless that set swaps in the same cycle.
+waits for the next tile start (or for no tile to be open). A set whose first
+length is taken while a complete set waits (in the bank hold) is dropped
+whole: `cl_X_ready` stays high up to its `cl_X_last`, its lengths are checked
+for the load error but not stored, and the waiting set stays.
 
 AHB-Lite registers
 ------------------
@@ -180,7 +181,7 @@ Requests that meet
    two words received before one frame start           the later replaces the earlier; only it is applied and counted
    set completes as a tile start reaches rate lookup   outside the bank hold, used by a tile whose first unit is taken at most 5 cycles (6 in final) before the set's last beat; else it waits
    set completes in the hold in front of a first unit  the set becomes active at once and that whole tile uses it
-   first length of a set in the hold, a set waiting    the waiting set is discarded and never used, unless it swaps in that cycle; no error bit
+   first length of a set in the hold, a set waiting    that set is dropped whole and the waiting set stays; a wrong length still sets the load error
    set completes while no tile is open                 the set becomes active at once and `cl_X_ready` rises
    tile claims a bank still being read in any lane     bank hold: the write side and `tu_ready` stop until it is empty
    framing error                                       as in the specification's table; the sticky bit is set

@@ -169,19 +169,17 @@ tables 7 cycles after it is accepted. A set whose last beat is taken in cycle
 ``c - 5`` or later (``c - 6`` in final, whose weighting stage comes first),
 if no other tile is open. A first unit that the bank hold keeps in front of
 the rate lookup has not entered it, so a set that completes during the hold
-is used by that tile, unless a later load discards it first.
+is used by that tile.
 
-Outside the bank hold, `cl_X_ready` is low while a complete set waits for its
-swap, so a new load never overwrites a set that is about to become active. In
-the bank hold `cl_X_ready` is high, because the hold may wait for a coder that
-returns a tile's code lengths before it reads on. A length taken in the hold
-while a complete set waits starts a new load and discards the waiting set,
-which is never used (a set that swaps in that same cycle is taken whole
-first). The new load becomes active by the rules above once it is complete,
-and a discard sets no error bit. A discard can only happen while the hold
-keeps a tile open in the rate-lookup and trellis stages with no first unit
-just in front of the rate lookup, since otherwise the waiting set has already
-become active. A lane with no active
+While a complete set waits for its swap, `cl_X_ready` is low, so a new load
+never overwrites a set that is about to become active. The exception is the
+bank hold, which may wait for a coder that returns a tile's code lengths
+before it reads on. In a cycle in which the lane's own bank keeps the hold on,
+`cl_X_ready` is high even with a set waiting. A set whose first length is taken
+then (and not in the cycle of a swap) is dropped whole: `cl_X_ready` stays high
+up to its `cl_X_last`, and its lengths are counted for the load-error check
+but never stored. The waiting set stays and becomes active as usual, so the
+coder goes on reading and the hold ends. A lane with no active
 set since its reset, or a tile with RDOQ disabled, writes L for every
 coefficient (signed as below).
 

@@ -97,7 +97,8 @@ The top keeps `hold` in a register:
 where ``target`` is the bank that the next tile's first word claims and
 ``empty_all`` is true when that bank is empty in every lane. `tu_ready` is a
 register loaded with the inverse of the same next value, so it is low in
-exactly the cycles in which `hold` is high. The same next value goes to every
-lane as `hold_next`, and each lane's `cl_X_ready` register is loaded with
-``hold' | ~waiting'``, where ``waiting'`` is the lane's next waiting flag, so
-the port is high in every cycle of the hold.
+exactly the cycles in which `hold` is high. Each lane gets
+``bank_blocks = first_next & ~empty(target)``, true when its own bank keeps
+the hold on in the next cycle, and loads its `cl_X_ready` register with
+``bank_blocks | dropping' | ~waiting'`` (the lane's next drop and waiting
+flags).
