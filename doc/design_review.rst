@@ -4,7 +4,10 @@ Cerise-RDOQ design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. A second reading of the plan raised five more
-cases (S1 to S5). Each row gives the failing case, what was changed, and the
+cases (S1 to S5). The later changes of the reset synchronizers, the AHB
+slave, the configuration crossing and the rate tables in the bank hold were
+reviewed the same way, with the requirements, the plan and the changed
+documents (M1 to M6). Each row gives the failing case, what was changed, and the
 bench run (``+test=NAME`` of the top-level testbench) or flow run that covers
 it.
 
@@ -112,3 +115,33 @@ it.
      - high
      - A saturated node is dropped after any coefficient at which an unsaturated valid node exists, so the survivors always share one saturation flag and the spread bound holds.
      - ``vectors`` (saturation_drop), model bound check
+   * - M1
+     - 64-unit tiles and a lane A coder that offers its set in the cycle after a tile's last beat and reads on only once it is taken: every set arrived in a bank hold while another waited, and the first rule (a new set discards the waiting one) left no table ever active.
+     - high
+     - A set taken while the lane's own bank keeps the hold on and a set waits is dropped whole, and the waiting set is kept; cl_X_ready opens only while the lane's own bank keeps the hold on.
+     - ``tables``
+   * - M2
+     - hresetn rises within the first stage's recovery window and the synchronizer releases an edge late: an address phase at the first hclk edge lost its held flag at the third and ended OKAY without the write.
+     - medium
+     - The held flag is kept while an address phase was taken at either of the last two edges.
+     - ``reset_hclk``
+   * - M3
+     - An hresetn with no transfer in flight, after an odd number of words, returns the request toggle to low, and clk captures the transfer register again: a word applied twice and APPLIED one higher.
+     - low
+     - None in the design: the word carries the parameters in use. The specification states the behaviour, and the test checks both parities.
+     - ``reset_hclk``
+   * - M4
+     - The edge at which ahb_hreadyout is first high after hresetn was stated without the held transfer and without a late release of the synchronizer.
+     - low
+     - The specification gives the figure with no transfer held and the case of a late release.
+     - ``reset_hclk``
+   * - M5
+     - The structure document still called the reset synchronizer a two-stage one.
+     - low
+     - Corrected.
+     - none (document)
+   * - M6
+     - AHB-Lite asks a slave to drive HREADYOUT high during reset; this slave keeps it low.
+     - low
+     - None: low keeps any transfer out while the slave's logic is in reset, and the bus selects its default slave in reset. The interface states it.
+     - ``reset_hclk``

@@ -124,7 +124,10 @@ ends with the bus. `ahb_hreadyout` falls at the first `hclk` edge after
 rising `hclk` edges after `hresetn` rises. An address phase taken at one of
 those edges, where `ahb_hready` comes from another slave, is held with its data
 phase extended and is done once the slave is out of reset, as any other
-transfer.
+transfer. AHB-Lite has slaves drive HREADYOUT high during reset. This slave
+keeps `ahb_hreadyout` low instead, so that no transfer is taken while its logic
+is in reset, and the bus's HREADY multiplexer must select its default slave
+while `hresetn` is low.
 
 .. table:: Register map
 
@@ -191,7 +194,7 @@ Requests that meet
    `hresetn` during a status transfer                  `hclk` takes the status word whole or the next one
    address phase at edges 1 to 3 after `hresetn` rises held with its data phase extended, then done as any transfer
    first unit after `rst_n`                            waits until the first word has arrived; `tu_ready` is low until then
-   first beat after `rst_n` on `cl_X`                  `cl_X_ready` rises after the sixth rising `clk` edge after `rst_n` rises, so a length is first taken at the seventh (the fourth with `scan_mode` high)
+   first beat after `rst_n` on `cl_X`                  `cl_X_ready` rises after the sixth rising `clk` edge after `rst_n` rises, so a length is first taken at the seventh (one later if `rst_n` rises within the first stage's recovery window; the fourth with `scan_mode` high)
    `rst_n` or `hresetn` falls                          the domain's handshake outputs fall after its next clock edge; a transfer at that edge is done, then emptied by the reset
    =================================================== ========================================================================
 

@@ -485,7 +485,9 @@ the pin:
 
 `hresetn` is the reset of the AHB-Lite bus that the slave sits on, so no
 master addresses the slave while it is low. After it rises, `ahb_hreadyout` is
-low at the first three rising `hclk` edges and high at the fourth. The bus may
+low at the first three rising `hclk` edges and, with no transfer held, high at
+the fourth (one edge later if `hresetn` rises within the first stage's
+recovery window). The bus may
 take an address phase at one of those edges where `ahb_hready` comes from
 another slave. The slave then holds it, with its data phase extended, and does
 it once it is out of reset, as any other transfer: a write lands, a read
