@@ -13,6 +13,9 @@ module cerise_tb;
   logic hclk = 1'b0;
   logic rst_n = 1'b1;
   logic hresetn = 1'b1;
+  // The bus out of reset while the block's pin is still low, for a first
+  // stage that releases one edge late
+  logic bus_released_early = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -151,7 +154,7 @@ module cerise_tb;
 
   cerise_tb_ahb u_ahb (
     .hclk      (hclk),
-    .hresetn   (hresetn),
+    .hresetn   (hresetn | bus_released_early),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
     .htrans    (ahb_htrans),
@@ -814,7 +817,8 @@ module cerise_tb;
 
     short_tiles_returning_coder();
     set_during_hold();
-    sets_discarded_in_hold();
+    sets_dropped_in_hold();
+    returning_coder_64();
   endtask
 
   // Short tiles back to back after rst_n, with a coder that reads a whole
@@ -939,20 +943,33 @@ module cerise_tb;
     end
   endtask
 
-  // In a bank hold cl_X_ready stays high while a set waits, and the first beat
-  // of the next set discards the waiting one, which is never used. An 8-unit
-  // tile open in the lookup keeps the first set waiting, and the held tile's
-  // first unit was taken 3 cycles before the hold. It uses the second set when it
-  // completes in the hold, or else the set that was active before.
-  task automatic sets_discarded_in_hold();
+  // While a lane's own bank keeps the bank hold on, cl_X_ready stays high with
+  // a set waiting, and a set whose first beat is taken then is dropped whole:
+  // cl_X_ready stays high up to its last beat, it is never used, and the
+  // waiting set stays. An 8-unit tile open in the lookup keeps the first set
+  // waiting, and the held tile's first unit was taken 3 cycles before the
+  // hold, so the held tile uses the first set. The second set is taken whole
+  // in the hold, or 60 beats in the hold and the rest after it. In the first
+  // case a set of 143 lengths follows in lane D, also in the hold, which is
+  // dropped too and sets that lane's load error. One lane's coder reads both
+  // its banks before the second set is sent, so its bank no longer keeps the
+  // hold on: there cl_X_ready stays low until the first set becomes active,
+  // and the second set is stored and used by a later tile.
+  task automatic sets_dropped_in_hold();
     for (int complete = 1; complete >= 0; complete--) begin
       int     zero_set[LANES];
       int     dear_set[LANES];
       int     middle_set[LANES];
+      int     short_set;
       int     held_tile;
+      int     free_lane = complete ? 1 : 2;
       longint hold_write_side;
       longint limit;
       bit     loading;
+      bit     watching;
+      bit     low_seen;
+      bit     stalled[LANES] = '{default: 0};
+      bit     cut[LANES] = '{default: 0};
       string  what;
 
       if (complete) what = "second set complete in the hold";
@@ -971,34 +988,143 @@ module cerise_tb;
       wait_clk(100);
       for (int lane = 0; lane < LANES; lane++) bench::request_set(lane, dear_set[lane]);
       wait_sets(600);
-      wait_clk(20);
-      for (int lane = 0; lane < LANES; lane++) bench::request_set(lane, middle_set[lane]);
 
-      // The second set's beats are taken in the hold, all of them or 60
+      // One coder reads its two full banks
+      coder_hold[free_lane] = 0;
+      limit = cycle + 400;
+      while (read_tile[free_lane] < held_tile - 2 && cycle < limit) @(posedge clk);
+      wait_clk(20);
+      if (read_tile[free_lane] < held_tile - 2 || tu_ready)
+        bench::fail($sformatf("%s: lane %s did not read its full banks in the hold", what, bench::lane_name(free_lane)));
+      for (int lane = 0; lane < LANES; lane++) bench::request_set(lane, middle_set[lane]);
+      if (complete) begin
+        short_set = bench::new_set(LENGTHS_UNIFORM);
+        bench::request_set(3, short_set, 143);
+      end
+
+      // The second set's beats are taken in the hold, all of them or 60, in
+      // every lane whose bank keeps the hold on; none in the other
       limit = cycle + 600;
       loading = 0;
+      low_seen = 0;
       while (!loading && cycle < limit) begin
         @(posedge clk);
         loading = 1;
         for (int lane = 0; lane < LANES; lane++) begin
+          if (lane == free_lane) continue;
           if (complete) loading &= coder_sets_done[lane] == coder_sets_requested[lane];
           else loading &= coder_beats(lane) >= 60;
+          if (cl_valid[lane] && !cl_ready[lane]) stalled[lane] = 1;
+        end
+        if (cl_ready[free_lane]) low_seen = 1;
+      end
+      if (coder_beats(free_lane) != 0 || coder_sets_done[free_lane] != coder_sets_requested[free_lane] - 1)
+        bench::fail($sformatf("lane %s, %s: a length was taken with a set waiting and the lane's bank empty", bench::lane_name(free_lane), what));
+      if (!loading || tu_ready) bench::fail($sformatf("%s: the second set was not taken while a set waited in the hold", what));
+      if (low_seen) bench::fail($sformatf("lane %s, %s: cl_X_ready high in the hold with a set waiting and the lane's bank empty", bench::lane_name(free_lane), what));
+
+      // A set being dropped keeps cl_X_ready high up to its last beat, also after the hold
+      for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 0;
+      limit = cycle + 400;
+      watching = 1;
+      while (watching && cycle < limit) begin
+        @(posedge clk);
+        watching = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane == free_lane || coder_sets_done[lane] == coder_sets_requested[lane]) continue;
+          watching = 1;
+          if (cl_valid[lane] && !cl_ready[lane]) cut[lane] = 1;
         end
       end
-      if (!loading || tu_ready) bench::fail($sformatf("%s: the second set was not taken while a set waited in the hold", what));
-      for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (stalled[lane]) bench::fail($sformatf("lane %s, %s: cl_X_ready low in the hold while its bank keeps the hold on", bench::lane_name(lane), what));
+        if (cut[lane]) bench::fail($sformatf("lane %s, %s: cl_X_ready low before the last beat of a set being dropped", bench::lane_name(lane), what));
+      end
       finish_traffic(what);
 
       for (int lane = 0; lane < LANES; lane++) begin
-        int expected = complete ? middle_set[lane] : zero_set[lane];
         bit used = 0;
+        int status = bench::set_dropped(lane, middle_set[lane]);
         foreach (tiles[held_tile].candidates[lane][k]) begin
-          if (tiles[held_tile].candidates[lane][k].alive && tiles[held_tile].candidates[lane][k].set_id == expected) used = 1;
+          if (tiles[held_tile].candidates[lane][k].alive && tiles[held_tile].candidates[lane][k].set_id == dear_set[lane]) used = 1;
         end
-        if (!used && complete) bench::fail($sformatf("lane %s, %s: the held tile did not use the second set", bench::lane_name(lane), what));
-        if (!used && !complete) bench::fail($sformatf("lane %s, %s: the held tile did not use the set active before the hold", bench::lane_name(lane), what));
-        if (set_used[lane].exists(dear_set[lane])) bench::fail($sformatf("lane %s, %s: the discarded set was used", bench::lane_name(lane), what));
+        if (!used) bench::fail($sformatf("lane %s, %s: the held tile did not use the set that waited in the hold", bench::lane_name(lane), what));
+        if (lane != free_lane && set_used[lane].exists(middle_set[lane]))
+          bench::fail($sformatf("lane %s, %s: the set taken in the hold was used", bench::lane_name(lane), what));
+        if (lane != free_lane && status != 1)
+          bench::fail($sformatf("lane %s, %s: the bench reference gives %0d for the drop of the set taken in the hold, expected 1", bench::lane_name(lane), what, status));
+        if (lane == free_lane && status != 0)
+          bench::fail($sformatf("lane %s, %s: the bench reference gives %0d for the drop of the set sent behind a waiting set, expected 0", bench::lane_name(lane), what, status));
       end
+      check_status(what);
+
+      // The lane whose bank was empty stored its second set, which the next tile uses
+      bench::queue_tile(0, 64, DATA_MODERATE);
+      finish_traffic($sformatf("%s, tile after", what));
+      if (!set_used[free_lane].exists(middle_set[free_lane]))
+        bench::fail($sformatf("lane %s, %s: the set sent behind the waiting set with the lane's bank empty was never used", bench::lane_name(free_lane), what));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane != free_lane && set_used[lane].exists(middle_set[lane]))
+          bench::fail($sformatf("lane %s, %s: the set taken in the hold was used", bench::lane_name(lane), what));
+      end
+    end
+  endtask
+
+  // 64-unit Y tiles back to back. The lane A coder reads a tile at one beat a
+  // cycle, or one in two, offers its 144 lengths in the cycle after it takes
+  // the tile's last beat, and reads the next tile only once they are taken;
+  // the coders of lanes H, V and D are always ready and return no lengths.
+  // Most sets then arrive in a bank hold behind a waiting set. The waiting set
+  // must still become active: from the fifth tile on, every lane A tile is
+  // quantized with a table, its levels equal to the bench reference's for a
+  // stored set, and the reference itself may not offer "no table" there.
+  task automatic returning_coder_64();
+    localparam int TILES = 18;
+    localparam int SETTLE = 4;
+    for (int period = 1; period <= 2; period++) begin
+      string what = $sformatf("64-unit tiles with a lane A coder that reads 1 beat in %0d and returns each set at once", period);
+      int    changed = 0;
+      longint holds = hold_cycles;
+
+      clk_reset(16);
+      all_coders(100, -1);
+      coder_sequential[0] = 1;
+      coder_auto_kind[0] = LENGTHS_REALISTIC;
+      coder_ready_period[0] = period;
+      for (int t = 0; t < TILES; t++) bench::queue_tile(0, 64);
+      finish_traffic(what, 20000);
+      coder_sequential[0] = 0;
+      coder_auto_kind[0] = -1;
+      coder_ready_period[0] = 0;
+      if (tiles.size() < TILES) bench::fail($sformatf("%s: %0d tiles seen", what, tiles.size()));
+      if (hold_cycles == holds) bench::fail($sformatf("%s: the bank hold never fired", what));
+      for (int t = SETTLE; t < TILES && t < tiles.size(); t++) begin
+        tile_t      tile = tiles[t];
+        candidate_t plain = new();
+        bit         no_table = 0;
+        bit         with_table = 0;
+        bit         differs = 0;
+        if (!tile.computed[0]) begin
+          bench::fail($sformatf("%s: lane A tile %0d was not checked", what, t));
+          continue;
+        end
+        plain.set_id = -1;
+        bench::tile_levels(tile, 0, plain);
+        foreach (tile.candidates[0][k]) begin
+          if (tile.candidates[0][k].set_id < 0) no_table = 1;
+          else if (tile.candidates[0][k].alive) begin
+            with_table = 1;
+            if (tile.candidates[0][k].levels != plain.levels) differs = 1;
+          end
+        end
+        changed += differs;
+        if (no_table) bench::fail($sformatf("%s: for lane A tile %0d the bench reference accepts no table, with a set complete before it", what, t));
+        if (!with_table) bench::fail($sformatf("%s: lane A tile %0d was not quantized with a table", what, t));
+      end
+      if (changed < (TILES - SETTLE) / 2)
+        bench::fail($sformatf("%s: only %0d lane A tiles have levels that their table changes", what, changed));
+      bench::note($sformatf("%s: %0d tiles, %0d of the last %0d with levels that the table changes, %s", what, tiles.size(), changed, TILES - SETTLE,
+                            bench::drop_summary()));
     end
   endtask
 
@@ -1430,6 +1556,7 @@ module cerise_tb;
     $display("FIGURE reset_hclk_extended_cycles %0d", extended_max);
     hclk_reset_at_edge();
     access_after_hclk_reset();
+    access_late_first_stage();
     hclk_reset_toggle_parity();
   endtask
 
@@ -1645,6 +1772,51 @@ module cerise_tb;
         check_registers(what);
       end
     end
+    u_ahb.default_slave = 0;
+  endtask
+
+  // hresetn rises inside the recovery window of the reset synchronizer and
+  // its first stage releases one edge late. A simulated flip-flop never
+  // misses a rise that comes before its edge, and the bench reaches no signal
+  // inside the block, so the bus sees hresetn rise 5 ps before an hclk edge
+  // and the block's pin rises 1 ps after that edge, which its flip-flops
+  // sampled low. A NONSEQ write of 0x123 to STEP_Y is taken at that edge, the first
+  // after the rise, with ahb_hready from the default slave, and a read of
+  // STEP_Y follows back to back. The write is held one edge longer than at
+  // edge 1 of the case above, must end with OKAY only once it is done, and
+  // the read must return it.
+  task automatic access_late_first_stage();
+    transfer_t list[$];
+    transfer_t item;
+    string     what = "write of STEP_Y at the first edge after hresetn rose, first stage released an edge late";
+
+    u_ahb.default_slave = 1;
+    @(posedge hclk);
+    #0.1;
+    assert_hclk_reset();
+    repeat (8) @(posedge hclk);
+    #0.1;
+    fork
+      begin
+        #(2.0 * hclk_half_ns - 0.105);
+        bus_released_early = 1'b1;
+        @(posedge hclk);
+        #0.001;
+        hresetn = 1'b1;
+        #0.009;
+        bench::hclk_reset_released();
+        bus_released_early = 1'b0;
+      end
+    join_none
+    item = u_ahb.word_transfer(REG_STEP_Y, 1, 32'h123);
+    item.allow_waits = 1;
+    list.push_back(item);
+    list.push_back(u_ahb.word_transfer(REG_STEP_Y, 0, 32'h0));
+    u_ahb.burst(list);
+    if (list[0].waits != HREADYOUT_EDGE) bench::fail($sformatf("%s: %0d wait cycles, expected %0d", what, list[0].waits, HREADYOUT_EDGE));
+    if (list[1].read_data !== 32'h123) bench::fail($sformatf("%s: STEP_Y read back to back after it gives %08h, expected 00000123", what, list[1].read_data));
+    u_ahb.read_check(REG_STEP_Y, 32'h123, what);
+    check_registers(what);
     u_ahb.default_slave = 0;
   endtask
 
@@ -1994,7 +2166,7 @@ module cerise_tb;
 
     $display("FIGURE cycles %0d", cycle);
     bench::note($sformatf("%0d beats, %0d words and %0d tile planes checked; since the last rst_n %s", beats_checked, words_checked, tiles_checked,
-                          bench::discard_summary()));
+                          bench::drop_summary()));
     if (beats_checked == 0 && test != "ahb") bench::fail("no beat was checked");
     if (fails == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d misses", test, fails);

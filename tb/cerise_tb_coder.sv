@@ -53,6 +53,7 @@ module cerise_tb_coder #(
       pause_left = $urandom_range(coder_pause_max[LANE], coder_pause_min[LANE]);
       return 0;
     end
+    if (coder_ready_period[LANE] > 1) return cycle % coder_ready_period[LANE] == 0;
     return $urandom_range(99) < coder_ready_percent[LANE];
   endfunction
 

@@ -57,6 +57,8 @@ package cerise_tb_pkg;
     int     set_id;
     longint write_side;
     longint cycle;
+    longint start_write_side;
+    longint start_cycle;
   } completion_t;
 
   class rate_set;
@@ -181,6 +183,7 @@ package cerise_tb_pkg;
   completion_t completions[LANES][$];
   completion_t set_starts[LANES][$];
   bit          set_used[LANES][int];
+  int          drop_known[LANES][int];
   bit          moved_history[$];
 
   // Coder models, one per lane
@@ -195,6 +198,7 @@ package cerise_tb_pkg;
   bit     coder_hold[LANES];
   bit     coder_sequential[LANES];
   int     coder_ready_percent[LANES];
+  int     coder_ready_period[LANES];
   int     coder_pause_per_mille[LANES];
   int     coder_pause_min[LANES];
   int     coder_pause_max[LANES];
@@ -401,6 +405,7 @@ package cerise_tb_pkg;
         write_word[lane] = 0;
         completions[lane].delete();
         set_starts[lane].delete();
+        drop_known[lane].delete();
       end
       have_applied = 0;
       held_valid = 0;
@@ -456,6 +461,12 @@ package cerise_tb_pkg;
       done.set_id = set_id;
       done.write_side = write_side;
       done.cycle = cycle;
+      done.start_write_side = write_side;
+      done.start_cycle = cycle;
+      if (set_starts[lane].size() > 0 && set_starts[lane][$].set_id == set_id) begin
+        done.start_write_side = set_starts[lane][$].write_side;
+        done.start_cycle = set_starts[lane][$].cycle;
+      end
       completions[lane].push_back(done);
     endfunction
 
@@ -809,8 +820,8 @@ package cerise_tb_pkg;
     endfunction
 
     // Sets that the tile may have used in one lane: the latest set complete
-    // before its first unit reached the rate lookup and not discarded, and any
-    // set whose place against that point or whose discard is uncertain
+    // before its first unit reached the rate lookup and not dropped, and any
+    // set whose place against that point or whose drop is uncertain
     static function void compute_candidates(tile_t tile, int lane);
       longint lookup = tile.first_write_side + swap_lead();
       int ids[$];
@@ -822,7 +833,7 @@ package cerise_tb_pkg;
         int dropped;
         completion_point(completions[lane][i], point, exact);
         if (exact ? point > lookup : point > lookup + SWAP_WINDOW) continue;
-        dropped = discarded(lane, i);
+        dropped = dropped_set(lane, i);
         if (dropped == 1) continue;
         ids.push_back(completions[lane][i].set_id);
         if (dropped == 0 && (exact || point <= lookup - SWAP_WINDOW)) found = 1;
@@ -937,36 +948,67 @@ package cerise_tb_pkg;
       return result;
     endfunction
 
-    // A first beat in a bank hold discards a set that still waits for its swap:
-    // 0 kept, 1 discarded, 2 too close to tell
-    static function int discarded(int lane, int index);
+    // A set whose first beat is taken in a bank hold while a complete set
+    // still waits for its swap is dropped whole, and the waiting set stays:
+    // 0 stored, 1 dropped, 2 too close to tell. Outside a hold cl_X_ready is
+    // low while a set waits, so a set that starts there is stored. A result
+    // is kept once the write side has moved well past the set's first beat,
+    // where no later tile or step can change it.
+    static function int dropped_set(int lane, int index);
       completion_t done = completions[lane][index];
-      foreach (set_starts[lane][i]) begin
-        completion_t start = set_starts[lane][i];
+      completion_t start;
+      int result;
+      if (drop_known[lane].exists(index)) return drop_known[lane][index];
+      start.set_id = done.set_id;
+      start.write_side = done.start_write_side;
+      start.cycle = done.start_cycle;
+      if (moved_at(start.cycle)) result = 0;
+      else result = dropped_behind(lane, index - 1, start);
+      if (cycle > start.cycle + 4 && write_side > start.write_side + swap_lead() + 3 + 2 * BUSY_MARGIN + SWAP_WINDOW)
+        drop_known[lane][index] = result;
+      return result;
+    endfunction
+
+    // Whether a set starting at this point is dropped behind the complete sets
+    // up to this index: the latest one stored decides
+    static function int dropped_behind(int lane, int index, completion_t start);
+      for (int j = index; j >= 0; j--) begin
+        int earlier = dropped_set(lane, j);
         int swapped;
-        if (start.cycle <= done.cycle) continue;
-        if (moved_at(start.cycle)) return 0;
-        swapped = swapped_before(done, start);
-        if (swapped == 1) return 0;
-        if (swapped == 0 && frozen_around(start.cycle, 1, 1)) return 1;
-        return 2;
+        int status;
+        if (earlier == 1) continue;
+        swapped = swapped_before(completions[lane][j], start);
+        if (swapped == 1) status = 0;
+        else if (swapped == 0 && frozen_around(start.cycle, 1, 1)) status = 1;
+        else status = 2;
+        if (earlier == 0) return status;
+        return status == dropped_behind(lane, j - 1, start) ? status : 2;
       end
       return 0;
     endfunction
 
-    // Sets since the last clk reset that a first beat in a hold discarded, and
-    // those where the model could not tell
-    static function string discard_summary();
+    // Sets since the last clk reset that were dropped in a hold, and those
+    // where the model could not tell
+    static function string drop_summary();
       int dropped = 0;
       int unsure = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         foreach (completions[lane][i]) begin
-          int status = discarded(lane, i);
+          int status = dropped_set(lane, i);
           if (status == 1) dropped++;
           if (status == 2) unsure++;
         end
       end
-      return $sformatf("%0d sets discarded in a hold, %0d uncertain", dropped, unsure);
+      return $sformatf("%0d sets dropped in a hold, %0d uncertain", dropped, unsure);
+    endfunction
+
+    // Whether a complete set was dropped: 0 stored, 1 dropped, 2 too close to
+    // tell, 3 not found among the complete sets since the last clk reset
+    static function int set_dropped(int lane, int set_id);
+      foreach (completions[lane][i]) begin
+        if (completions[lane][i].set_id == set_id) return dropped_set(lane, i);
+      end
+      return 3;
     endfunction
 
     static function int swap_lead();
