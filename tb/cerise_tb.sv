@@ -899,6 +899,9 @@ module cerise_tb;
     for (int gap = 1; gap <= 5; gap++) begin
       int     zero_set[LANES];
       int     dear_set[LANES];
+      int     behind_set[LANES];
+      int     after_tile;
+      longint limit;
       int     held_tile;
       longint hold_write_side;
       int     steps;
@@ -908,16 +911,29 @@ module cerise_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         zero_set[lane] = hold_case_set(0);
         dear_set[lane] = hold_case_set(63);
+        behind_set[lane] = hold_case_set(10);
         bench::request_set(lane, zero_set[lane]);
       end
       wait_sets();
       fill_banks_and_hold(gap, 1, held_tile, hold_write_side);
       wait_clk(300);
-      for (int lane = 0; lane < LANES; lane++) bench::request_set(lane, dear_set[lane]);
-      wait_sets(600);
+      for (int lane = 0; lane < LANES; lane++) begin
+        bench::request_set(lane, dear_set[lane]);
+        bench::request_set(lane, behind_set[lane], LENGTHS, units_accepted + unit_queue.size() - 4);
+      end
+      limit = cycle + 600;
+      while (cycle < limit) begin
+        bit taken = 1;
+        for (int lane = 0; lane < LANES; lane++) taken &= coder_sets_done[lane] >= coder_sets_requested[lane] - 1;
+        if (taken) break;
+        @(posedge clk);
+      end
       if (tu_ready) bench::fail($sformatf("hold case with a gap of %0d: the hold ended before the set was complete", gap));
       for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 0;
       finish_traffic($sformatf("set completing in the hold, gap of %0d", gap));
+      after_tile = tiles.size();
+      bench::queue_tile(2, 64, DATA_MODERATE);
+      finish_traffic($sformatf("tile after the hold, gap of %0d", gap));
 
       // Write-side cycles from the first unit to the hold. It reads the tables
       // 7 cycles after it is taken (8 in final), so up to that many it has not.
@@ -937,6 +953,19 @@ module cerise_tb;
         if (!expect_new && !used_old)
           bench::fail($sformatf("lane %s: a set that completed in the hold was used by the tile whose first unit was taken %0d cycles before it",
                                 bench::lane_name(lane), steps));
+
+        // The next set's first length comes in the cycle after the set's last:
+        // the cycle of its swap when the held tile uses it, which keeps the next
+        // set, and else a cycle in which it still waits, which drops the next set
+        used_new = 0;
+        foreach (tiles[after_tile].candidates[lane][k]) begin
+          if (tiles[after_tile].candidates[lane][k].alive && tiles[after_tile].candidates[lane][k].set_id == behind_set[lane]) used_new = 1;
+        end
+        if (expect_new && !used_new)
+          bench::fail($sformatf("lane %s, gap of %0d: a set whose first length came in the cycle of the swap in the hold was not used by the next tile",
+                                bench::lane_name(lane), gap));
+        if (!expect_new && set_used[lane].exists(behind_set[lane]))
+          bench::fail($sformatf("lane %s, gap of %0d: a set whose first length came in the hold while a set waited was used", bench::lane_name(lane), gap));
       end
       if (expect_new) bench::note($sformatf("hold case with a gap of %0d: first unit taken %0d cycles before the hold, the new set used", gap, steps));
       else bench::note($sformatf("hold case with a gap of %0d: first unit taken %0d cycles before the hold, the new set not used", gap, steps));
