@@ -39,6 +39,10 @@ cells without taps. Each run that decided something has its own record beside th
    `release_1_1`_     a9e5a0c           routed    +20.4        0            +395.3        +6.2          0        0   65,868 9,936
    `release_1_1`_     final, a9e5a0c    groute    −3.8         −24          +364.0        +10.0         0            69,496 10,202
    `release_1_1`_     final, a9e5a0c    routed    +15.8        0            +390.0        +6.7          0        0   69,496 10,202
+   `mends_layout`_    0a24c07           placement −34.7        −1,924       +325.3        −5.0          0
+   `mends_layout`_    0a24c07           groute    −4.6         −17          +254.9        +10.0         0
+   `mends_layout`_    final, 0a24c07    placement −24.4        −607         +295.9        −6.9          0
+   `mends_layout`_    final, 0a24c07    groute    −30.1        −203         +198.7        +10.0         0
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
@@ -51,3 +55,4 @@ cells without taps. Each run that decided something has its own record beside th
 .. _release_1_0: release_1_0.rst
 .. _final_recovery: final_recovery.rst
 .. _release_1_1: release_1_1.rst
+.. _mends_layout: mends_layout.rst

@@ -13,36 +13,44 @@ placement and power grid.
 
 ![Routed final revision, M1 to M4 and the macro outlines (run release_1_1, commit a9e5a0c)](runs/cerise_rdoq_final_routed.png)
 
-## Status of release 1.1
+## Status
 
-Release 1.1 is signed off. One `make signoff` on a clean clone of a9e5a0c
-with an empty build folder (run release_1_1, runs/release_1_1.rst) rebuilt
-both revisions to GDS and views in 4 h 55 min and passed as a whole: SIGNOFF
-PASS in both revisions with the record compared, every project check that
-`make signoff` then ran, the timing and GDS read-backs, the DEF and
-pin-order comparisons and the check of the base's routed DEF against release
-1.0. `make release` then passed in both revisions.
+The RTL of both revisions now carries five mends of faults at the ports,
+each with a test in the testbench that fails on release 1.1's RTL and
+passes on the mended RTL in both revisions (runs/design_mends.rst):
 
-- The base stays as released in release 1.0 (run release_1_0, commit
-  a0fd382). Its RTL, constraints, settings and stage scripts up to the routed
-  database are unchanged, its routed DEF has release 1.0's SHA-256
-  (runs/release_1_0_def.sha256), and `make signoff` fails where it does not.
-- The final revision's clock trees take no dummy loads, and each tree buffer
-  with at most eight registers below it is a BUFx4f (runs/final_recovery.rst).
-  Its routed layout fills 59.3% of the free core, under the project's
-  ceiling of 60%, with setup +15.8 ps at SS, hold +6.0 ps at FF and 60.2 mW at
-  the workload (release 1.0: 61.2% and 62.8 mW).
-- The Liberty views are an early and a late view for each corner, written
-  from the routed block's own derated timing (flow/liberty.tcl). Their timing
-  read-back passes at every corner in both revisions, within 1.8 ps of the
-  routed block (runs/readback.rst). A scan chain view joins the hand-off
-  views and is checked against the routed netlist.
+- each domain's reset is asserted at a clock edge by a third synchronizer
+  stage, so `tu_ready`, `rd_X_valid`, `cl_X_ready` and `ahb_hreadyout` fall
+  from a register and no path leads from a reset pin to an output;
+- an AHB address phase taken in the slave's synchronized reset after
+  `hresetn` rises is held and done;
+- the first tile after `rst_n` uses the word committed before `rst_n` rises;
+- short tiles with a coder that returns each tile's code lengths before it
+  reads on no longer stop the block, because a set taken while the lane's
+  own bank keeps the bank hold on is dropped and the waiting set kept;
+- a set that completes in a bank hold is used by the tile whose first unit
+  waits one step in front of the table read.
 
-Every figure below comes from release_1_1 unless its row names another run.
-Its layouts are byte for byte those of release_1_0 (base) and final_recovery
-(final).
+The mended design was reviewed as the plan was (doc/design_review.rst, rows
+M1 to M6), which changed the rate tables' rule once more and the AHB slave's
+held flag. On the mended RTL, the function checks of `signoff run` pass in
+both revisions (bench, coverage, and mutants 28 of 30 and 19 of 20), and so
+does the four-state check.
+
+The mended RTL is not yet signed off as laid out. Release 1.1 (run
+release_1_1, commit a9e5a0c, runs/release_1_1.rst) was signed off by one
+`make signoff` on the RTL before the mends, and the table below gives its
+figures. They are not those of the RTL on main. The layout of the mended RTL
+in the same frozen floorplan is under way (runs/mends_layout.rst).
 
 ## Targets and results
+
+Every figure in this table comes from release_1_1, on the RTL before the
+mends, unless its row names another run. On the mended RTL the bench gives
+the same throughput (1000 units per kcycle), latencies (43, 49 and 15 in the
+base, 44, 50 and 16 in the final) and weighted beats (6,832 and 9,232), and
+the mutant draw catches 28 of 30 and 19 of 20 in both revisions
+(runs/design_mends.rst).
 
 | Target | Specification | Base (release_1_1) | Final (release_1_1) |
 |---|---|---|---|
@@ -74,6 +82,20 @@ their typical-only views and are estimates.
 
 ## Open items
 
+- The mended RTL is not yet laid out and signed off by one `make signoff`,
+  and its views are not yet written again (runs/mends_layout.rst).
+- A mutant that inverts the reset value of the configuration request toggle
+  survives in both revisions, beside the two listed in `signoff/pending`.
+  Once the `clk` side has been reset it acts
+  as the design does, so no test at the ports tells it apart. The locked
+  pending list has no row for it, so it is listed here and in
+  runs/design_mends.rst.
+- When a reset pin falls close to a clock edge, the third synchronizer stage
+  has about 0.55 ns to resolve before `tu_ready` is sampled. Its mean time
+  between failures was not computed.
+- `ahb_hreadyout` is low during reset, unlike AHB-Lite's convention, so the
+  bus must select its default slave while `hresetn` is low (interface,
+  AHB-Lite registers).
 - Latency is not bounded at 56 cycles for every unit, as the requirements
   ask, and the design is not changed (`signoff/pending`). The bound holds in
   the three forms that the specification states: a stream with no idle
@@ -87,8 +109,8 @@ their typical-only views and are estimates.
   of the input waits for 31 later units, so its latency has no bound.
 - The four-state check of each revision's RTL is part of `make signoff`,
   but release_1_1's `make signoff` did not include it, and no `make signoff`
-  has run it since. Run on its own, it passes on the RTL of both revisions
-  (runs/project_checks.rst).
+  has run it since. Run on its own, it passes on the mended RTL of both
+  revisions (runs/project_checks.rst).
 - CI took 1,439 s on the whole machine, over its aim of 20 minutes. The
   base's timing-driven global placement (828 s) is most of it, and 14
   threads in place of 8 gave 787 s, so more threads do not close the gap.
@@ -97,8 +119,10 @@ their typical-only views and are estimates.
   are not met at the smallest accepted `RATE_ENTRIES`. The locked cell limit
   is not exceeded.
 - The DRC deck judged 58 of the die's 288 windows in each revision.
-- Two mutants survive in both revisions, and a third in the final's second
-  draw, whose proof was not decided (`signoff/pending`).
+- Two mutants survived release 1.1's draw in both revisions, and a third
+  the final's second draw, whose proof was not decided (`signoff/pending`).
+  On the mended RTL the survivors are the status-launch and `rd_d_last`
+  reset mutants and the request toggle's reset value above.
 - The early views read input hold up to 1.8 ps looser than the block at
   slow, inside the read-back's 5 ps. In the two paths that we read, about
   half of it is the data inputs' driving cell, which a chip times into the
