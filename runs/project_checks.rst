@@ -449,3 +449,34 @@ Not checked:
 - The bench connects every port of the top by name. The two revisions have
   the same ports, so every control output of each is checked, but an output
   added to a revision would stay unchecked until the bench connects it.
+
+Frozen floorplan digest
+-----------------------
+
+`make check-frozen` takes `scripts/compare_def.py --digest` of each
+revision's routed DEF, a SHA-256 over the items that `make compare-def`
+compares (outline, pins without their nets, macros, grid wires and the vias
+that they use), and holds it to runs/frozen_floorplan.sha256, the digest of
+the base's power stage at commit f0242ae. The power stage and the placed
+database of the mended base give the same digest (runs/mends_layout.rst).
+We ran the target on a folder standing in for the build, with the power
+stage's DEF as both revisions' routed DEF, and then on broken copies:
+
+.. table:: Frozen floorplan verdicts
+
+   ==================================================== =======
+   Input                                                Verdict
+   ==================================================== =======
+   the power stage's DEF in both revisions              PASS
+   one pin moved by 216 nm                              FAIL
+   one macro moved by 216 nm                            FAIL
+   one M5 stripe moved by 48 nm                         FAIL
+   a DEF cut short after 100,000 bytes                  FAIL
+   a missing DEF                                        FAIL
+   ==================================================== =======
+
+A failure prints the digest found, or `none` where the DEF cannot be read::
+
+   FROZEN FAIL final: the digest of /tmp/fz/final/final/cerise_rdoq.def is 'ed1c53da...', the frozen floorplan's is '0be0348a...'
+   FROZEN FAIL base: the digest of /tmp/fz/base/final/cerise_rdoq.def is 'none', the frozen floorplan's is '0be0348a...'
+
