@@ -111,9 +111,10 @@ their typical-only views and are estimates.
   but release_1_1's `make signoff` did not include it, and no `make signoff`
   has run it since. Run on its own, it passes on the mended RTL of both
   revisions (runs/project_checks.rst).
-- CI took 1,439 s on the whole machine, over its aim of 20 minutes. The
-  base's timing-driven global placement (828 s) is most of it, and 14
-  threads in place of 8 gave 787 s, so more threads do not close the gap.
+- CI's time is near its aim of 20 minutes and moves with the base's
+  timing-driven global placement: 1,081 s on 3cfbdb2 (three cores), 1,439 s
+  on dfe7d2a (the whole machine). More threads do not shorten that placement
+  (828 s on 8, 787 s on 14).
 - Hold at the fast corner is thin in both revisions (+6.2 ps and +6.0 ps).
 - The size targets of the specification (about 50,000 and 54,000 instances)
   are not met at the smallest accepted `RATE_ENTRIES`. The locked cell limit
@@ -156,18 +157,14 @@ its one-thread parts such as synthesis. The PASS or FAIL line of every step
 `check-floorplan`, `check-power-sources` and `early`) follows the logs at the
 end.
 
-On a clean checkout of d206606, with every step run one after the other,
-`.ci/run`, package step included, took 1,878 s (about 31 minutes) on seven
-cores of the project's machine, beside other runs, and on a5f60d6 1,413 s.
-On three cores of a clean checkout of a2f2ec4, beside other runs, one step
-after the other, the base flow through the early run took 1,300 s of the
-1,962 s and the two function runs 655 s. With the lanes side by side,
-`.ci/run` took 1,439 s (24 minutes) on all fifteen cores of the machine,
-alone, on a clean checkout of dfe7d2a, and 1,446 s on seven cores of da42628
-beside a sign-off run. The function lanes end after about 190 s on fifteen
-cores and the flow lane sets the time: synthesis takes about 3 minutes, the
-base's timing-driven global placement 828 s and the early run about 110 s.
-That is over the aim of 20 minutes.
+On a clean checkout of 3cfbdb2, with `CI=true` and an empty `HOME`,
+`.ci/run` took 1,081 s (18 minutes) on three cores (12 to 14) beside a
+detailed route, and all ten steps passed. The flow lane set the time: the
+base flow through placement ended at 933 s and the early run at 1,078 s,
+while the function and four-state lanes ended at 774 s. On earlier commits
+it took up to 1,439 s (24 minutes, dfe7d2a, the whole machine), most of it
+the base's timing-driven global placement (828 s there), so CI's time stays
+near its aim of 20 minutes and moves with that placement.
 
 Other targets:
 
