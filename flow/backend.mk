@@ -80,12 +80,13 @@ $(B)/route/$(DESIGN).odb: $(B)/route/inputs.sha256
 	$(call run,flock $(ROUTE_LOCK) taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -exit \
 	  -threads $(ROUTE_THREADS) flow/route.tcl)
 
-# ECO round on the routed layout, for the last violations
+# ECO round on the routed layout, for the last violations. Its detailed routing holds the whole design too,
+# so it takes the route lock: beside the other revision's detailed route the two ran out of memory.
 eco: $(B)/eco/$(DESIGN).odb
 $(B)/eco/inputs.sha256: $(B)/route/$(DESIGN).odb flow/eco.tcl $(BACKEND_TCL) FORCE
 	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 $(B)/eco/$(DESIGN).odb: $(B)/eco/inputs.sha256
-	$(call run,$(OPENROAD) flow/eco.tcl)
+	$(call run,flock $(ROUTE_LOCK) $(OPENROAD) flow/eco.tcl)
 
 # Final database, DEF, parasitics, GDS and picture
 final: $(B)/final/$(DESIGN).gds runs/$(DESIGN)_$(REVISION)_routed.png
