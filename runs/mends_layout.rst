@@ -60,3 +60,45 @@ Rebuilding the final's tree with `-delay_buffer_derate 0.6` gave a database
 byte for byte the same (148 delay buffers again): those buffers balance the
 clock gates' branches, not macros against registers, and the option does not
 reach them. That change was not kept.
+
+Detailed routing of the base
+----------------------------
+
+The base's detailed route ended with no violation, in 1 h 01 min on fourteen
+threads (first pass 16,496 markers, then 1,584, 981, 37, 5, 5 and 0).
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 11:08:08, elapsed time = 01:00:38, memory = 21165.75 (MB), peak = 25167.58 (MB)
+
+With extracted parasitics, the routed database met setup at every corner but
+not hold:
+
+.. table:: Routed base, worst slack (ps), before the ECO round
+
+   ======== ====== ======
+   Corner   Setup  Hold
+   ======== ====== ======
+   slow     +15.8  -6.9
+   typical  +258.7 +0.2
+   fast     +360.5 -2.7
+   ======== ====== ======
+
+The slow-corner hold miss is `scan_in[15]` to the SI pin of a lane A level
+register: the port's input delay is taken from the clock's arrival at the
+port registers (290 ps), and this register's clock arrives at 352 ps, so the
+62 ps of skew outweigh the 65 ps of buffer and wire. At the fast corner the
+misses are macro address pins (-2.7 ps at lane V's bank). Global routing's
+repair had left +10.0 ps on its own parasitics. The release's base needed no
+ECO round, so the final layout of the flow started from the routed database.
+It now starts from the ECO round (`FINAL_START = eco`), which repairs setup
+and hold on the extracted parasitics and routes the nets that it touched
+again.
+
+The base's first ECO round was killed by the kernel for lack of memory: it
+ran beside the final's detailed route, and its own detailed routing holds the
+whole design as well (11 GB when last read, against the route's 25 GB).
+Before it ended, its repair had found hold at -8.3 ps with 127 endpoints
+inside the 10 ps margin and added 42 hold buffers. The ECO round now takes the
+route lock.
+
