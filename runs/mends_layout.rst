@@ -85,8 +85,8 @@ not hold:
    ======== ====== ======
 
 The slow-corner hold miss is `scan_in[15]` to the SI pin of a lane A level
-register: the port's input delay is taken from the clock's arrival at the
-port registers (290 ps), and this register's clock arrives at 352 ps, so the
+register: the port's input delay is taken from the mean clock arrival at
+the port registers (290 ps), and this register's clock arrives at 352 ps, so the
 62 ps of skew outweigh the 65 ps of buffer and wire. At the fast corner the
 misses are macro address pins (-2.7 ps at lane V's bank). Global routing's
 repair had left +10.0 ps on its own parasitics. The release's base needed no
