@@ -102,3 +102,27 @@ Before it ended, its repair had found hold at -8.3 ps with 127 endpoints
 inside the 10 ps margin and added 42 hold buffers. The ECO round now takes the
 route lock.
 
+Detailed routing of the final
+-----------------------------
+
+The final's detailed route ended with no violation, in 1 h 05 min (first
+pass 16,863 markers, then 1,843, and 24 before the last passes cleared them).
+On extracted parasitics its worst setup slack is +12.8 ps, so the path from
+the input relay to lane D's quantizer that global routing left at -30.1 ps
+met once routed, and its worst hold slack is -3.1 ps.
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 11:32:15, elapsed time = 01:04:38, memory = 22658.87 (MB), peak = 26414.86 (MB)
+   ECO round, on extracted parasitics: worst slack max 12.79, worst slack min -3.10
+   [INFO RSZ-0046] Found 80 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 66 hold buffers.
+   ECO: 141 nets to route again
+
+The ECO round's detailed routing does not stay with the 141 nets: its track
+assignment takes every wire of the design (295,184 vertical and 207,192
+horizontal), and its first pass runs over the whole die, as the detailed route
+does. On eight threads it takes about as long as a detailed route. With an
+ECO round in both revisions under the route lock, `make signoff` gains about
+that much time per revision.
+
