@@ -122,7 +122,6 @@ met once routed, and its worst hold slack is -3.1 ps.
 The ECO round's detailed routing does not stay with the 141 nets: its track
 assignment takes every wire of the design (295,184 vertical and 207,192
 horizontal), and its first pass runs over the whole die, as the detailed route
-does. On eight threads it takes about as long as a detailed route. With an
-ECO round in both revisions under the route lock, `make signoff` gains about
-that much time per revision.
+does, so `make signoff` gains that time in each revision, under the route
+lock.
 
