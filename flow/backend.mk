@@ -28,9 +28,8 @@ export ROUTE_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_ITERATIONS = 64
 export FILL_CELLS = FILLER FILLERxp5
 
-# Final layout: the ECO round on the routed database. The mended base routed with hold at -6.9 ps (slow,
-# scan_in to SI) and -2.7 ps (fast, macro address pins) on extracted parasitics, which the round repairs.
-export FINAL_START = eco
+# Final layout: the routed database, or the ECO round on it
+export FINAL_START = route
 
 # Views
 VIEW_CORNERS = slow typical fast
