@@ -91,9 +91,9 @@ the port registers (290 ps), and this register's clock arrives at 352 ps, so the
 misses are macro address pins (-2.7 ps at lane V's bank). Global routing's
 repair had left +10.0 ps on its own parasitics. The release's base needed no
 ECO round, so the final layout of the flow started from the routed database.
-It now starts from the ECO round (`FINAL_START = eco`), which repairs setup
-and hold on the extracted parasitics and routes the nets that it touched
-again.
+We moved it to the ECO round (`FINAL_START = eco`), which repairs setup and
+hold on the extracted parasitics and routes the nets that it touched again,
+and moved it back when the round failed in the final (below).
 
 The base's first ECO round was killed by the kernel for lack of memory: it
 ran beside the final's detailed route, and its own detailed routing holds the
@@ -122,6 +122,21 @@ met once routed, and its worst hold slack is -3.1 ps.
 The ECO round's detailed routing does not stay with the 141 nets: its track
 assignment takes every wire of the design (295,184 vertical and 207,192
 horizontal), and its first pass runs over the whole die, as the detailed route
-does, so `make signoff` gains that time in each revision, under the route
-lock.
+does. The stage stopped after 31 minutes on eight threads, about 20 of them in
+routing, with 4,834 connectivity breaks
+(`Error: checkConnectivity break, net rd_d_data[7]`, after
+`Error2: bp.y() >= ep.y()` on points of zero length), and the stage failed.
+The round destroys the wires of the nets that repair touched and routes
+again from incremental global routing, and the router does not rebuild
+those nets cleanly. The final layout therefore starts from the routed
+database again, and the hold misses of both revisions stay open. A failing
+round would stop `make signoff` before any check, while the routed databases
+still reach a whole sign-off run that reports them.
+
+The base's routed DEF keeps the frozen floorplan's digest (`make
+check-frozen`):
+
+.. code-block:: text
+
+   FROZEN PASS base: build/base/final/cerise_rdoq.def keeps the frozen floorplan (0be0348a740ae10dd9651fd0d9c542a5e22a40ee2893764b7f6cd940c4bf0a33)
 
