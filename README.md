@@ -11,7 +11,7 @@ revision and a final revision that adds activity-adaptive distortion
 weighting. Both revisions share one frozen outline, pin placement, macro
 placement and power grid.
 
-![Routed final revision, M1 to M4 and the macro outlines (run release_1_1, commit a9e5a0c)](runs/cerise_rdoq_final_routed.png)
+![Routed final revision, M1 to M4 and the macro outlines (run mends_layout, RTL of commit 0a24c07, routed and not yet signed off)](runs/cerise_rdoq_final_routed.png)
 
 ## Status
 
@@ -40,8 +40,15 @@ does the four-state check.
 The mended RTL is not yet signed off as laid out. Release 1.1 (run
 release_1_1, commit a9e5a0c, runs/release_1_1.rst) was signed off by one
 `make signoff` on the RTL before the mends, and the table below gives its
-figures. They are not those of the RTL on main. The layout of the mended RTL
-in the same frozen floorplan is under way (runs/mends_layout.rst).
+figures. They are not those of the RTL on main.
+
+Run mends_layout (runs/mends_layout.rst) has laid out and routed both
+revisions of the mended RTL in the frozen floorplan, with no routing
+violation, and both keep the frozen floorplan's digest through placement. On
+extracted parasitics the base meets setup (+15.8 ps at slow) and misses hold
+by 6.9 ps at slow and 2.7 ps at fast, and the final meets setup (+12.8 ps)
+and misses hold by 3.1 ps. The final layout now starts from the flow's ECO
+round, which repairs them and routes again; ECO_STATUS_PLACEHOLDER
 
 ## Targets and results
 
