@@ -140,3 +140,39 @@ check-frozen`):
 
    FROZEN PASS base: build/base/final/cerise_rdoq.def keeps the frozen floorplan (0be0348a740ae10dd9651fd0d9c542a5e22a40ee2893764b7f6cd940c4bf0a33)
 
+Sign-off's slack check
+----------------------
+
+With the final layouts started from the routed databases, `signoff run
+signoff/cerise_rdoq.toml -D revision=base --only slack` and the same for the
+final (at commit 90cc281, cores 0 to 6) gave:
+
+.. code-block:: text
+
+   base   FAIL  slack        33 of 39 items passed, 140 s
+          fail hold/func/SS: -0.008584 ns (at least 0), scan_in[15] to u_lane_a.u_traceback.g_level[13].level_entry[1]_reg/SI; 1 of 20742 endpoints miss
+          fail hold/func/TT: -0.001144 ns (at least 0), the same path
+          fail hold/func/FF: -0.002738 ns (at least 0), u_bank_v.wr_addr[7]_reg/QN to u_bank_v.u_ram0.u_macro/addr_in[7]; 3 of 20742 endpoints miss
+          (the shift mode the same)
+          figures: period_ns=1.122 setup_slack_ns=0.015786 hold_slack_ns=-0.008584
+   final  FAIL  slack        37 of 39 items passed, 157 s
+          fail hold/func/FF: -0.003105 ns (at least 0), u_bank_v.u_ram0.write_data[56]_reg/QN to u_bank_v.u_ram0.u_macro/wd_in[56]; 2 of 21562 endpoints miss
+          (the shift mode the same)
+          figures: period_ns=1.122 setup_slack_ns=0.012788 hold_slack_ns=-0.003105
+
+Both routed DEFs keep the frozen floorplan and agree with each other:
+
+.. code-block:: text
+
+   FROZEN PASS base: build/base/final/cerise_rdoq.def keeps the frozen floorplan (0be0348a...)
+   FROZEN PASS final: build/final/final/cerise_rdoq.def keeps the frozen floorplan (0be0348a...)
+   DEF COMPARE PASS
+
+What was not run
+----------------
+
+No `make signoff` ran on these layouts, so the views, the rest of the
+sign-off checks, the project's backend checks and the read-backs were not
+run. The hold misses need a repair on the routed databases that routes only
+the nets it touches, or more hold margin at global routing, before that.
+

@@ -44,11 +44,16 @@ figures. They are not those of the RTL on main.
 
 Run mends_layout (runs/mends_layout.rst) has laid out and routed both
 revisions of the mended RTL in the frozen floorplan, with no routing
-violation, and both keep the frozen floorplan's digest through placement. On
-extracted parasitics the base meets setup (+15.8 ps at slow) and misses hold
-by 6.9 ps at slow and 2.7 ps at fast, and the final meets setup (+12.8 ps)
-and misses hold by 3.1 ps. The final layout now starts from the flow's ECO
-round, which repairs them and routes again; ECO_STATUS_PLACEHOLDER
+violation. Both routed DEFs keep the frozen floorplan's digest (`make
+check-frozen`) and compare equal (`make compare-def`). The sign-off's slack
+check alone (`signoff run ... --only slack`) finds setup met in both (+15.8 ps
+in the base, +12.8 ps in the final, at SS) and hold missed at four endpoints
+of the base (-8.6 ps at SS, `scan_in[15]` to a scan input, and -2.7 ps at FF
+on macro address pins) and two of the final (-3.1 ps at FF, macro data
+pins). The flow's ECO round, meant to repair such misses on the routed
+database, failed in its routing on the final, so it is not used. The mended
+RTL is therefore not signed off: the hold misses need a working ECO round or
+more margin before routing, and then one `make signoff` with its views.
 
 ## Targets and results
 
@@ -89,8 +94,10 @@ their typical-only views and are estimates.
 
 ## Open items
 
-- The mended RTL is not yet laid out and signed off by one `make signoff`,
-  and its views are not yet written again (runs/mends_layout.rst).
+- The mended RTL is laid out and routed but not signed off: hold misses by
+  up to 8.6 ps at four endpoints of the base and 3.1 ps at two of the final,
+  the flow's ECO round failed in its routing, no `make signoff` has run on
+  it, and its views are not written again (runs/mends_layout.rst).
 - A mutant that inverts the reset value of the configuration request toggle
   survives in both revisions, beside the two listed in `signoff/pending`.
   Once the `clk` side has been reset it acts
