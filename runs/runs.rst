@@ -43,6 +43,8 @@ cells without taps. Each run that decided something has its own record beside th
    `mends_layout`_    0a24c07           groute    −4.6         −17          +254.9        +10.0         0
    `mends_layout`_    final, 0a24c07    placement −24.4        −607         +295.9        −6.9          0
    `mends_layout`_    final, 0a24c07    groute    −30.1        −203         +198.7        +10.0         0
+   `mends_layout`_    0a24c07           routed    +15.8        0            +282.7        −6.9          0        0
+   `mends_layout`_    final, 0a24c07    routed    +12.8        0            +245.0        −3.1          0        0
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
