@@ -125,10 +125,9 @@ their typical-only views and are estimates.
   but release_1_1's `make signoff` did not include it, and no `make signoff`
   has run it since. Run on its own, it passes on the mended RTL of both
   revisions (runs/project_checks.rst).
-- CI's time is near its aim of 20 minutes and moves with the base's
-  timing-driven global placement: 1,081 s on 3cfbdb2 (three cores), 1,439 s
-  on dfe7d2a (the whole machine). More threads do not shorten that placement
-  (828 s on 8, 787 s on 14).
+- CI's time moves with the base's timing-driven global placement: 671 s on
+  c73b9c2 and 1,439 s on dfe7d2a, both on the whole machine. It is within
+  its aim of 20 minutes on the RTL that main carries now.
 - Hold at the fast corner is thin in both revisions (+6.2 ps and +6.0 ps).
 - The size targets of the specification (about 50,000 and 54,000 instances)
   are not met at the smallest accepted `RATE_ENTRIES`. The locked cell limit
@@ -171,14 +170,14 @@ its one-thread parts such as synthesis. The PASS or FAIL line of every step
 `check-floorplan`, `check-power-sources` and `early`) follows the logs at the
 end.
 
-On a clean checkout of 3cfbdb2, with `CI=true` and an empty `HOME`,
-`.ci/run` took 1,081 s (18 minutes) on three cores (12 to 14) beside a
-detailed route, and all ten steps passed. The flow lane set the time: the
-base flow through placement ended at 933 s and the early run at 1,078 s,
-while the function and four-state lanes ended at 774 s. On earlier commits
-it took up to 1,439 s (24 minutes, dfe7d2a, the whole machine), most of it
-the base's timing-driven global placement (828 s there), so CI's time stays
-near its aim of 20 minutes and moves with that placement.
+On a clean checkout of c73b9c2, with `CI=true` and an empty `HOME`,
+`.ci/run` took 671 s (11 minutes) on all fifteen cores of the machine,
+alone, and all ten steps passed. The flow lane set the time: the base flow
+through placement ended at 609 s, while the function and four-state lanes
+ended at 122 s. On three cores (3cfbdb2, beside a detailed route) it took
+1,081 s. Earlier commits took up to 1,439 s (dfe7d2a, the whole machine),
+most of it the base's timing-driven global placement (828 s there), so CI's
+time moves with that placement.
 
 Other targets:
 
