@@ -28,8 +28,13 @@ export ROUTE_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_ITERATIONS = 64
 export FILL_CELLS = FILLER FILLERxp5
 
-# Final layout: the routed database, or the ECO round on it
-export FINAL_START = route
+# ECO round: endpoints under this hold slack (ps) at any corner get threshold-voltage swaps on their data
+# path, each kept only if setup through the cell keeps this much (ps) or what it had
+export ECO_HOLD_TARGET = 5
+export ECO_SETUP_FLOOR = 10
+
+# Final layout: the ECO round on the routed database
+export FINAL_START = eco
 
 # Views
 VIEW_CORNERS = slow typical fast
@@ -79,13 +84,12 @@ $(B)/route/$(DESIGN).odb: $(B)/route/inputs.sha256
 	$(call run,flock $(ROUTE_LOCK) taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -exit \
 	  -threads $(ROUTE_THREADS) flow/route.tcl)
 
-# ECO round on the routed layout, for the last violations. Its detailed routing holds the whole design too,
-# so it takes the route lock: beside the other revision's detailed route the two ran out of memory.
+# ECO round on the routed layout, for the last hold violations: threshold-voltage swaps alone, no new wire
 eco: $(B)/eco/$(DESIGN).odb
 $(B)/eco/inputs.sha256: $(B)/route/$(DESIGN).odb flow/eco.tcl $(BACKEND_TCL) FORCE
-	$(call stamp,$(SYNTH_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ITERATIONS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(SYNTH_VT) $(ECO_HOLD_TARGET) $(ECO_SETUP_FLOOR))
 $(B)/eco/$(DESIGN).odb: $(B)/eco/inputs.sha256
-	$(call run,flock $(ROUTE_LOCK) $(OPENROAD) flow/eco.tcl)
+	$(call run,$(OPENROAD) flow/eco.tcl)
 
 # Final database, DEF, parasitics, GDS and picture
 final: $(B)/final/$(DESIGN).gds runs/$(DESIGN)_$(REVISION)_routed.png
