@@ -42,7 +42,8 @@ if {[llength $unconnected]} {
 if {[llength $unrouted]} {
   error "[llength $unrouted] nets are not routed, first [lrange $unrouted 0 4]"
 }
-set drc_report [open $build/$start/drc.rpt]
+# The detailed router's report: the ECO round swaps cells of the same footprint and adds no wire
+set drc_report [open $build/route/drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
 close $drc_report
 # Violations that the router left are counted here and judged by sign-off, so that a layout that is
