@@ -86,10 +86,12 @@ $(B)/route/$(DESIGN).odb: $(B)/route/inputs.sha256
 
 # ECO round on the routed layout, for the last hold violations: threshold-voltage swaps alone, no new wire
 eco: $(B)/eco/$(DESIGN).odb
-$(B)/eco/inputs.sha256: $(B)/route/$(DESIGN).odb flow/eco.tcl $(BACKEND_TCL) FORCE
+$(B)/eco/inputs.sha256: $(B)/route/$(DESIGN).odb flow/eco.tcl flow/eco_apply.tcl $(BACKEND_TCL) FORCE
 	$(call stamp,$(SYNTH_VT) $(ECO_HOLD_TARGET) $(ECO_SETUP_FLOOR))
 $(B)/eco/$(DESIGN).odb: $(B)/eco/inputs.sha256
 	$(call run,$(OPENROAD) flow/eco.tcl)
+	@$(OPENROAD) flow/eco_apply.tcl > $(@D)/eco_apply.log 2>&1 || { tail -n 40 $(@D)/eco_apply.log; exit 1; }
+	@tail -n 1 $(@D)/eco_apply.log
 
 # Final database, DEF, parasitics, GDS and picture
 final: $(B)/final/$(DESIGN).gds runs/$(DESIGN)_$(REVISION)_routed.png

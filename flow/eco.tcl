@@ -6,7 +6,9 @@
 # slower, which is what hold wants. A swap is kept only if setup through the cell keeps at least
 # ECO_SETUP_FLOOR (or what it had, if less), the endpoint's hold gets better, and the swapped cell's own
 # data inputs, for a register, keep their hold slack above the target (or what they had). Clock
-# networks are not touched. Every swap is listed in eco/swaps.txt.
+# networks are not touched. Every swap is listed in eco/swaps.txt, and flow/eco_apply.tcl makes them in a
+# session of its own on the routed database as detailed routing wrote it: extraction, which this session
+# needs for its timing, drops the router's patches from the database in memory.
 #
 # A round that inserts buffers needs new routing: OpenROAD's detailed router, run on this routed
 # database after an incremental global route, routed every net again over the existing wires (1.6
@@ -135,7 +137,8 @@ proc hold_ends {} {
 }
 
 set swaps {}
-set report [open $report_dir/swaps.txt w]
+file delete $report_dir/swaps.txt
+set report [open $report_dir/swaps.part w]
 puts $report "# Threshold-voltage swaps of the ECO round, written by flow/eco.tcl: instance, masters, endpoint,\
   its hold slack before and after (ps)"
 set tried {}
@@ -197,4 +200,5 @@ foreach corner $corners {
   report_checks -path_delay min_max -scenes $corner -format slack_only
 }
 
-write_db $build/eco/$design.odb
+# Written last, so that a session that stops early leaves no list for flow/eco_apply.tcl
+file rename -force $report_dir/swaps.part $report_dir/swaps.txt
