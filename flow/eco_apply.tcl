@@ -12,11 +12,13 @@ set count 0
 foreach line [split [read $list] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   lassign $line name old new
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
+  # Looked up by timing's hierarchical name, which the database stores with its brackets escaped
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] != 1 || [get_full_name $cells] ne $name} {
     puts "ECO FAIL: no instance $name"
     exit 1
   }
+  set inst [sta::sta_to_db_inst $cells]
   if {[[$inst getMaster] getName] ne $old} {
     puts "ECO FAIL: $name is [[$inst getMaster] getName], not $old"
     exit 1
