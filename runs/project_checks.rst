@@ -480,3 +480,34 @@ A failure prints the digest found, or `none` where the DEF cannot be read::
    FROZEN FAIL final: the digest of /tmp/fz/final/final/cerise_rdoq.def is 'ed1c53da...', the frozen floorplan's is '0be0348a...'
    FROZEN FAIL base: the digest of /tmp/fz/base/final/cerise_rdoq.def is 'none', the frozen floorplan's is '0be0348a...'
 
+
+ECO round's checks
+------------------
+
+The ECO round (`flow/eco.tcl`, then `flow/eco_apply.tcl`) swaps a cell only
+to a master of the same size whose every pin has the same shapes, and makes
+only the swaps that its list names, each on an instance that has the listed
+master. We ran both on the base's routed database of run mends_layout with
+bad inputs:
+
+.. table:: ECO round verdicts
+
+   ============================================================== ==========================
+   Input                                                          Verdict
+   ============================================================== ==========================
+   LVT twin looked up as BUFx3 (RVT) in place of the same name    ECO FAIL, exit 1
+   a list that swaps port_buffer_177 from an RVT master it lacks  ECO FAIL, exit 1
+   a list that names an instance the database does not hold       ECO FAIL, exit 1
+   ============================================================== ==========================
+
+.. code-block:: text
+
+   ECO FAIL: BUFx2_ASAP7_75t_L and BUFx3_ASAP7_75t_R differ in size
+   ECO FAIL: port_buffer_177 is BUFx2_ASAP7_75t_L, not BUFx2_ASAP7_75t_R
+   ECO FAIL: no instance no_such_cell
+
+The first ran on a copy of `flow/eco.tcl` of commit 031b4ad with the twin's
+name changed and the parasitics read from the SPEF that the earlier round
+had extracted, the other two on `flow/eco_apply.tcl` of commit a0749a2 with
+the list in a scratch build folder. The pin-shape comparison was not provoked on its own: no two
+masters of the same size and different pins were tried.
