@@ -12,15 +12,11 @@ floorplan, so it takes the base's place at the chip without any change to the
 chip's floorplan, pins or power hookup.
 
 Every measured figure is kept in the tables under `Figures`_ at the end, with
-the run that made it: base_rebuild for the base revision and final_recovery for
-the final one. Release 1.0 (run release_1_0, commit a0fd382) rebuilt the base
-from a clean checkout and gave the same routed DEF, byte for byte, and the
-same sign-off figures, so the base's figures are those of release 1.0 too.
-final_recovery rebuilt the final revision from its scan-stitched database with
-new clock trees (runs/final_recovery.rst). Release 1.1 (run release_1_1,
-commit a9e5a0c) rebuilt both revisions from a clean checkout with one `make
-signoff` and gave both routed DEFs byte for byte and the same sign-off
-figures, so every figure here is also release 1.1's.
+the run that made it: mends_signoff (commit a0749a2, runs/mends_signoff.rst)
+for both revisions, which signed off the RTL with the port mends
+(runs/design_mends.rst) laid out and routed again in the frozen floorplan
+(run mends_layout) and repaired for hold by an ECO round on the routed
+layouts.
 
 Deliverables
 ------------
@@ -154,9 +150,9 @@ latest windows: the input setup constraints and each output's latest
 clock-to-output delay. The early view holds the earliest: the input hold
 constraints and each output's earliest clock-to-output delay over all its
 paths. For `tu_ready` in the final revision at slow, with 80 ps at the clock
-pin and 3 fF of load, the early view gives 474 ps (the path from
-`u_input.ready_reg`) and the late view 761 ps (the path from the reset
-synchronizer). The chip reads the early view for
+pin and 3 fF of load, the early view gives 510 ps falling and 531 ps rising
+(the path from `u_input.ready_reg`) and the late view 738 ps falling and
+764 ps rising (the path from the reset synchronizer's third stage). The chip reads the early view for
 its min analysis and the late view for its max analysis, at the same corner:
 
 .. code-block:: tcl
@@ -216,10 +212,11 @@ functional mode holds them at 0, and the scan ports are timed in that mode as
 any other port. The `ahb_hrdata` bits that the block ties off have no arcs.
 
 Read back under a top with the specification's budgets (runs/readback.rst,
-`make readback-timing`), the pair of the base's views from release 1.0 and
-that of the final's from final_recovery gave every port group's worst slack
-within 1.7 ps of the routed block's, and every port's within 1.8 ps, at every
-corner in both revisions.
+`make readback-timing`), the views of run mends_signoff gave every port
+group's worst slack within 1.7 ps (base) and 1.8 ps (final) of the routed
+block's, at every corner. Every port's was within 4.2 ps in the base (largest
+`ahb_hwdata[6]`, setup at typical) and 3.0 ps in the final
+(`ahb_hwdata[7]`, hold at typical), inside the read-back's 5 ps.
 
 The clock reports (scripts/clock_report.tcl, `make clock-reports`) measure the
 insertion delay at every register and macro clock pin with extracted
@@ -319,21 +316,15 @@ layout, so every figure here is an estimate.
    Figure              Base                      Final
    =================== ========================= ==============================================
    power of the macros 44.2 mW                   44.2 mW
-   VDD drop            0.64% (4.49 mV)           0.71% (4.96 mV)
-   VDD worst node      `clkbuf_leaf_43_clk`      `delaybuf_26_clk`
-   VSS drop            0.68% (4.79 mV)           0.75% (5.26 mV)
-   VSS worst node      `u_bank_a.u_ram1.u_macro` `clkbuf_macro_v`
+   VDD drop            0.64% (4.48 mV)           0.83% (5.79 mV)
+   VDD worst node      `u_bank_v.u_ram0.u_macro` `clkbuf_2_1__f_clk_regs`
+   VSS drop            0.68% (4.79 mV)           0.74% (5.15 mV)
+   VSS worst node      `u_bank_a.u_ram1.u_macro` `u_bank_a.last_addr[0][6]_reg`
    =================== ========================= ==============================================
 
-The base's figures come from its whole sign-off in release 1.0 (run
-release_1_0), and its `--release` run gave the same. The final's come from
-the whole sign-off of final_recovery's layout. Release 1.1's sign-off and
-`--release` run of the same layout gave the same. The power and ir checks alone were run again on release 1.0's
-routed layouts, from a clone of this repository whose build/ was the
-release's build, and gave the same figures and voltage maps as that sign-off.
-That run took 15 minutes on one core for the base and 16 minutes for
-release 1.0's final. From the project's root, with build/ holding the routed
-layouts, these lines repeat it:
+The figures come from the whole sign-off of each revision in run
+mends_signoff. From the project's root, with build/ holding the routed
+layouts, these lines run the power and ir checks alone again:
 
 .. code-block:: text
 
@@ -486,29 +477,27 @@ budgets).
 Figures
 -------
 
-Every figure below comes from the named run: base_rebuild for the base
-revision and final_recovery for the final one. The clock figures are from the
-clock reports of those runs' routed layouts
-(build/REVISION/final/clock_CORNER.txt), the Liberty figures from the views
-that flow/liberty.tcl wrote from release 1.0's routed layout of the base (byte
-for byte base_rebuild's) and from final_recovery's routed layout, and the
-rest from the whole `signoff run` of each layout (with its bench) and from the
-project's own checks on it.
+Every figure below comes from run mends_signoff (commit a0749a2) for both
+revisions. The clock figures are from the clock reports of its routed
+layouts (build/REVISION/final/clock_CORNER.txt), the Liberty figures from the
+views that flow/liberty.tcl wrote from them, and the rest from the whole
+`signoff run` of each layout (with its bench) and from the project's own
+checks on it.
 
-.. table:: Clock insertion delay with the BUFx4 driver at the port, rising edge in ps (base from base_rebuild, final from final_recovery)
+.. table:: Clock insertion delay with the BUFx4 driver at the port, rising edge in ps
 
    ====== ========= ======= ======== ========= ======== ========= ========== =========
    Clock  Sinks     Corner  Base min Base mean Base max Final min Final mean Final max
    ====== ========= ======= ======== ========= ======== ========= ========== =========
-   `clk`  registers slow    270.3    307.5     354.1    277.4     320.0      364.9
-   `clk`  registers typical 197.8    226.7     261.2    200.9     234.8      268.5
-   `clk`  registers fast    158.7    183.0     211.5    159.1     188.2      219.5
-   `clk`  SRAMs     slow    351.3    359.0     368.0    356.2     362.9      374.6
-   `clk`  SRAMs     typical 261.7    267.8     275.3    263.9     270.3      281.0
-   `clk`  SRAMs     fast    212.8    218.1     224.9    213.2     220.1      230.5
-   `hclk` registers slow    171.6    179.0     189.7    173.4     188.7      201.1
-   `hclk` registers typical 125.5    129.6     138.7    126.3     136.1      144.2
-   `hclk` registers fast    100.0    103.4     111.4    101.0     107.7      113.9
+   `clk`  registers slow    278.9    316.7     358.4    280.4     324.4      374.6
+   `clk`  registers typical 206.1    233.6     262.9    206.1     237.9      284.3
+   `clk`  registers fast    166.2    188.5     211.2    165.1     190.6      235.2
+   `clk`  SRAMs     slow    350.0    357.7     365.0    368.3     382.0      397.3
+   `clk`  SRAMs     typical 259.1    265.2     271.2    271.1     284.8      299.9
+   `clk`  SRAMs     fast    209.7    215.0     220.4    218.0     231.8      247.0
+   `hclk` registers slow    171.8    178.4     184.8    178.6     194.7      206.1
+   `hclk` registers typical 125.2    128.9     133.7    130.0     140.3      148.2
+   `hclk` registers fast    99.8     102.5     106.5    103.6     111.1      117.2
    ====== ========= ======= ======== ========= ======== ========= ========== =========
 
 .. table:: Clock tree path of the Liberty views from the pin to the earliest and latest sink, SRAMs included, rising edge at a pin slew of 80 ps, in ps
@@ -516,50 +505,50 @@ project's own checks on it.
    ====== ======= ======== ======== ========= =========
    Clock  Corner  Base min Base max Final min Final max
    ====== ======= ======== ======== ========= =========
-   `clk`  slow    221.0    367.5    225.3     371.4
-   `clk`  typical 166.6    280.0    167.9     284.3
-   `clk`  fast    136.1    230.7    135.6     235.7
-   `hclk` slow    133.1    176.2    132.3     188.0
-   `hclk` typical 100.1    132.7    101.2     138.3
-   `hclk` fast    81.6     108.2    82.6      110.7
+   `clk`  slow    229.4    361.9    231.3     396.9
+   `clk`  typical 174.5    274.1    174.6     305.3
+   `clk`  fast    143.2    225.0    142.4     253.8
+   `hclk` slow    132.7    172.5    135.9     192.5
+   `hclk` typical 100.0    128.1    102.5     141.7
+   `hclk` fast    81.4     103.6    83.0      113.7
    ====== ======= ======== ======== ========= =========
 
 .. table:: Port registers farthest from the mean arrival (ps, window 56.1 on `clk` and 100 on `hclk`)
 
-   ====== ======= ============ ==============
-   Clock  Corner  base_rebuild final_recovery
-   ====== ======= ============ ==============
-   `clk`  slow    +45.6        +39.7
-   `clk`  typical +33.7        +30.9
-   `clk`  fast    +28.2        +30.7
-   `hclk` slow    +10.6        -15.3
-   `hclk` typical +9.1         -9.8
-   `hclk` fast    +8.0         -6.7
-   ====== ======= ============ ==============
+   ====== ======= ===== =====
+   Clock  Corner  Base  Final
+   ====== ======= ===== =====
+   `clk`  slow    +31.0 +49.6
+   `clk`  typical +24.9 +45.6
+   `clk`  fast    +22.5 +43.8
+   `hclk` slow    -6.5  -16.0
+   `hclk` typical +4.8  -10.3
+   `hclk` fast    +3.9  -7.3
+   ====== ======= ===== =====
 
 .. table:: Block timing with extracted parasitics (slack in ps)
 
-   ============================= ============ ==============
-   Figure                        base_rebuild final_recovery
-   ============================= ============ ==============
-   setup, `func`, slow           +20.4        +15.8
-   setup, `func`, typical        +274.5       +262.2
-   setup, `func`, fast           +368.1       +352.1
-   hold, `func`, slow            +26.1        +8.3
-   hold, `func`, typical         +15.1        +11.6
-   hold, `func`, fast            +6.2         +6.0
-   setup, `shift`, slow          +927         +966
-   ============================= ============ ==============
+   ============================= ====== ======
+   Figure                        Base   Final
+   ============================= ====== ======
+   setup, `func`, slow           +15.8  +12.8
+   setup, `func`, typical        +257.8 +244.7
+   setup, `func`, fast           +360.4 +350.9
+   hold, `func`, slow            +5.3   +10.8
+   hold, `func`, typical         +5.7   +13.3
+   hold, `func`, fast            +4.7   +5.2
+   setup, `shift`, slow          +950   +954
+   ============================= ====== ======
 
 .. table:: Power and IR drop at the typical corner (estimates)
 
    =============================================== =============== ===============
-   Figure                                          base_rebuild    final_recovery
+   Figure                                          Base            Final
    =============================================== =============== ===============
-   power, bench run ``test=workload``, `func`      61.4 mW         60.2 mW
+   power, bench run ``test=workload``, `func`      61.5 mW         60.1 mW
    of which the SRAM macros                        44.2 mW         44.2 mW
-   IR drop, VDD                                    0.64% (4.49 mV) 0.71% (4.96 mV)
-   IR drop, VSS                                    0.68% (4.79 mV) 0.75% (5.26 mV)
+   IR drop, VDD                                    0.64% (4.48 mV) 0.83% (5.79 mV)
+   IR drop, VSS                                    0.68% (4.79 mV) 0.74% (5.15 mV)
    =============================================== =============== ===============
 
 The power comes from activity simulated without cell delays, so glitch power
@@ -567,30 +556,30 @@ is left out.
 
 .. table:: Latency in `clk` cycles (bench, limit 56)
 
-   ============================================== ============ ==============
-   Figure                                         base_rebuild final_recovery
-   ============================================== ============ ==============
-   unit to bank write, no idle cycles             43           44
-   unit to bank write, 84% load spread evenly     49           50
-   last unit of a tile to its bank full           15           16
-   ============================================== ============ ==============
+   ============================================== ==== =====
+   Figure                                         Base Final
+   ============================================== ==== =====
+   unit to bank write, no idle cycles             43   44
+   unit to bank write, 84% load spread evenly     49   50
+   last unit of a tile to its bank full           15   16
+   ============================================== ==== =====
 
 .. table:: Scan chain lengths in flops
 
-   ============ ============ ==============
-   Chains       base_rebuild final_recovery
-   ============ ============ ==============
-   0 to 3       602 to 603   616
-   4 to 7       631          678 to 679
-   8 to 11      613 to 614   604
-   12 to 15     562 to 563   611
-   16           264          267
-   ============ ============ ==============
+   ============ ========== ==========
+   Chains       Base       Final
+   ============ ========== ==========
+   0 to 3       594 to 595 611
+   4 to 7       653        686 to 687
+   8 to 11      596        604
+   12 to 15     567        609 to 610
+   16           269        272
+   ============ ========== ==========
 
 Scan shift was simulated through all 17 chains on the routed netlist of each
-run, with 2,475 bits compared in base_rebuild and 2,887 in final_recovery.
+revision, with 2,839 bits compared in the base and 3,013 in the final.
 
-.. table:: Frozen floorplan, final_recovery against base_rebuild
+.. table:: Frozen floorplan, the final against the base (run mends_signoff)
 
    ============================================== =======================================
    Check                                          Result

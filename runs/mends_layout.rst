@@ -171,8 +171,9 @@ Both routed DEFs keep the frozen floorplan and agree with each other:
 What was not run
 ----------------
 
-No `make signoff` ran on these layouts, so the views, the rest of the
-sign-off checks, the project's backend checks and the read-backs were not
-run. The hold misses need a repair on the routed databases that routes only
-the nets it touches, or more hold margin at global routing, before that.
+No `make signoff` ran on these layouts as they stand here, so the views,
+the rest of the sign-off checks, the project's backend checks and the
+read-backs were not run on them. Run mends_signoff (runs/mends_signoff.rst)
+repairs the hold misses on these routed databases by threshold-voltage swaps,
+which add no wire, and signs off both revisions.
 

@@ -45,6 +45,8 @@ cells without taps. Each run that decided something has its own record beside th
    `mends_layout`_    final, 0a24c07    groute    −30.1        −203         +198.7        +10.0         0
    `mends_layout`_    0a24c07           routed    +15.8        0            +282.7        −6.9          0        0
    `mends_layout`_    final, 0a24c07    routed    +12.8        0            +245.0        −3.1          0        0
+   `mends_signoff`_   a0749a2           ECO       +15.8        0            +282.7        +4.9                   0   65,695 9,924
+   `mends_signoff`_   final, a0749a2    ECO       +12.8        0            +245.0        +5.2                   0   69,371 10,209
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
@@ -58,3 +60,4 @@ cells without taps. Each run that decided something has its own record beside th
 .. _final_recovery: final_recovery.rst
 .. _release_1_1: release_1_1.rst
 .. _mends_layout: mends_layout.rst
+.. _mends_signoff: mends_signoff.rst

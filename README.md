@@ -11,7 +11,7 @@ revision and a final revision that adds activity-adaptive distortion
 weighting. Both revisions share one frozen outline, pin placement, macro
 placement and power grid.
 
-![Routed final revision, M1 to M4 and the macro outlines (run mends_layout, RTL of commit 0a24c07, routed and not yet signed off)](runs/cerise_rdoq_final_routed.png)
+![Routed final revision, M1 to M4 and the macro outlines (run mends_signoff, commit a0749a2, signed off)](runs/cerise_rdoq_final_routed.png)
 
 ## Status
 
@@ -37,67 +37,58 @@ held flag. On the mended RTL, the function checks of `signoff run` pass in
 both revisions (bench, coverage, and mutants 28 of 30 and 19 of 20), and so
 does the four-state check.
 
-The mended RTL is not yet signed off as laid out. Release 1.1 (run
-release_1_1, commit a9e5a0c, runs/release_1_1.rst) was signed off by one
-`make signoff` on the RTL before the mends, and the table below gives its
-figures. They are not those of the RTL on main.
-
-Run mends_layout (runs/mends_layout.rst) has laid out and routed both
-revisions of the mended RTL in the frozen floorplan, with no routing
-violation. Both routed DEFs keep the frozen floorplan's digest (`make
-check-frozen`) and compare equal (`make compare-def`). The sign-off's slack
-check alone (`signoff run ... --only slack`) finds setup met in both (+15.8 ps
-in the base, +12.8 ps in the final, at SS) and hold missed at four endpoints
-of the base (-8.6 ps at SS, `scan_in[15]` to a scan input, and -2.7 ps at FF
-on macro address pins) and two of the final (-3.1 ps at FF, macro data
-pins). The flow's ECO round, meant to repair such misses on the routed
-database, failed in its routing on the final, so it is not used. The mended
-RTL is therefore not signed off: the hold misses need a working ECO round or
-more margin before routing, and then one `make signoff` with its views.
+Both revisions of the mended RTL are signed off: one `make signoff` (run
+mends_signoff, commit a0749a2, runs/mends_signoff.rst) ended with SIGNOFF
+PASS in the base (28 checks passed) and the final (29, `[frozen]`
+included), the project's own checks and read-backs passed, the views were
+written again, both routed DEFs keep the frozen floorplan's digest (`make
+check-frozen`) and compare equal (`make compare-def`). The layouts are those
+of run mends_layout (runs/mends_layout.rst), laid out and routed again in
+the frozen outline, pins, macro placement and grid, with an ECO round that
+repaired hold on the routed databases by 17 (base) and 4 (final) swaps from
+LVT to RVT masters of the same footprint, which change no wire. `make
+release` followed on the same layouts and passed in both revisions
+(SIGNOFF PASS, 29 and 30 checks, the record of runs/signoff.csv compared).
 
 ## Targets and results
 
-Every figure in this table comes from release_1_1, on the RTL before the
-mends, unless its row names another run. On the mended RTL the bench gives
-the same throughput (1000 units per kcycle), latencies (43, 49 and 15 in the
-base, 44, 50 and 16 in the final) and weighted beats (6,832 and 9,232), and
-the mutant draw catches 28 of 30 and 19 of 20 in both revisions
-(runs/design_mends.rst).
+Every figure in this table comes from run mends_signoff (commit a0749a2) on
+the mended RTL, unless its row names another run.
 
-| Target | Specification | Base (release_1_1) | Final (release_1_1) |
+| Target | Specification | Base (mends_signoff) | Final (mends_signoff) |
 |---|---|---|---|
-| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +20.4 ps at SS with extracted parasitics (+274.5 TT, +368.1 FF) | +15.8 ps at SS (+262.2 TT, +352.1 FF) |
-| `hclk` period | 2000 ps, setup uncertainty 60 ps | +395.3 ps at SS (flow report, extracted) | +390.0 ps at SS (flow report, extracted) |
-| Hold | 8 ps uncertainty | +6.2 ps at FF, +26.1 ps at SS | +6.0 ps at FF, +8.3 ps at SS |
-| Scan shift, 100 MHz | met in the `shift` mode | setup slack +927 ps; all 17 chains flushed on the routed netlist (2,475 bits) | +966 ps; all 17 chains flushed (2,887 bits) |
+| `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +15.8 ps at SS with extracted parasitics (+257.8 TT, +360.4 FF) | +12.8 ps at SS (+244.7 TT, +350.9 FF) |
+| `hclk` period | 2000 ps, setup uncertainty 60 ps | +282.7 ps at SS (flow report, extracted) | +245.0 ps at SS (flow report, extracted) |
+| Hold | 8 ps uncertainty | +4.7 ps at FF, +5.3 ps at SS, +5.7 ps at TT | +5.2 ps at FF, +10.8 ps at SS, +13.3 ps at TT |
+| Scan shift, 100 MHz | met in the `shift` mode | setup slack +949.6 ps; all 17 chains flushed on the routed netlist (2,839 bits) | +954.2 ps; all 17 chains flushed (3,013 bits) |
 | Throughput | 1000 units per kcycle, no gap between tiles | 1000 (bench `workload`) | 1000 |
 | Latency, port to bank write | at most 56 cycles for every unit; the specification states it gap-free, at 84% load with the idle cycles spread evenly, and from a tile's last unit to its full bank | 43 gap-free, 49 at 84% spread load, 15 from a tile's last unit to its full bank; every unit: miss, 58 with clustered idle cycles and no bound after an input pause (measured in RTL simulation of the top level) | 44, 50, 16; every unit: miss, 60 and no bound |
 | Weighting | every level against the model with `CONTROL.WEIGHT_EN` set | not in the base | 6,832 beats of the six weighting cases and 9,232 of the configuration run read with the weighting on, all matching |
-| Size | about 50,000 instances (base), 54,000 (final) | 60,452 cells synthesized; 65,868 cells and 4,443 taps routed, at `RATE_ENTRIES` 16, the smallest accepted (miss) | 64,210 synthesized (+6.2%, goal 4 to 12%); 69,496 and 4,443 taps routed, 10,202 um2 (goal at most 11,128) |
+| Size | about 50,000 instances (base), 54,000 (final) | 60,456 cells synthesized; 65,695 cells routed, at `RATE_ENTRIES` 16, the smallest accepted (miss) | 64,126 synthesized (+6.1%, goal 4 to 12%); 69,371 routed, 10,209 um2 (goal at most 11,128) |
 | Outline | frozen at base hand-off, about 2.2:1 | die 237.168 x 110.160 um = 26,126 um2 (core 232.848 x 105.840 um) | the same; `[frozen]` outline passed |
-| Utilization, plan's basis | final at 55%, base about 51%; the project's ceiling 60% routed | 52.1% placed, 57.7% routed | 55.3% placed, 59.3% routed |
-| Pins, macros and grid | identical in both revisions | the frozen floorplan database | `[frozen]` pins and pin order passed; DEF comparison against the base: 302 pins, 8 macros, 60,502 grid segments and 12 vias identical |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, read back as an integrator would | Liberty pairs read back within 1.7 ps at every corner; GDS against LEF and pin order pass | Liberty pairs within 1.8 ps at every corner; GDS against LEF passes; pin-order views identical to the base's |
-| Scan chain view | chains, order and protocol for chip ATPG | 17 chains, 9,901 flops, matching the routed netlist | 17 chains, 10,305 flops, matching |
-| SLVT share | at most 28% of cells | 0.0% (LVT 18,027, RVT 47,841) | 0.0% (LVT 19,334, RVT 50,162) |
-| Static IR drop | within 2% per rail, each macro at its Liberty power plus 3 mW (44.2 mW for the eight) | 0.68% (4.8 mV), estimate | 0.75% (5.3 mV), estimate |
-| Power | no target; the final at most release 1.0's 62.8 mW | 61.4 mW at the workload, typical corner (estimate) | 60.2 mW (estimate) |
-| Clock-pin slew, typical | at most 60 ps | 26.2 ps worst | 41.9 ps worst |
-| Port-register skew | 5% of the period | 45.6 ps worst (slow corner, window 56.1 ps) | 39.7 ps worst |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; a second draw (`--seed 2`, run on its own before release 1.1) 30 of 30, 19 of 20 with one survivor in control, listed in `signoff/pending` |
+| Utilization, plan's basis | final at 55%, base about 51%; the project's ceiling 60% routed | 52.0% placed, 57.7% routed | 55.2% placed, 59.3% routed |
+| Pins, macros and grid | identical in both revisions | the frozen floorplan's digest (`make check-frozen`) | `[frozen]` pins and pin order passed; the frozen floorplan's digest; DEF comparison against the base: 302 pins, 8 macros, 60,502 grid segments and 12 vias identical |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, read back as an integrator would | Liberty pairs read back within 5 ps at every corner (largest port difference -4.2 ps); GDS against LEF and pin order pass | Liberty pairs within 5 ps (largest +3.0 ps); GDS against LEF passes; pin-order views identical to the base's |
+| Scan chain view | chains, order and protocol for chip ATPG | 17 chains, 9,911 flops, matching the routed netlist | 17 chains, 10,315 flops, matching |
+| SLVT share | at most 28% of cells | 0.0% (LVT 18,231, RVT 47,464) | 0.0% (LVT 18,936, RVT 50,435) |
+| Static IR drop | within 2% per rail, each macro at its Liberty power plus 3 mW (44.2 mW for the eight) | 0.68% (4.8 mV), estimate | 0.83% (5.8 mV), estimate |
+| Power | no target; the final at most release 1.0's 62.8 mW | 61.5 mW at the workload, typical corner (estimate) | 60.1 mW (estimate) |
+| Clock-pin slew, typical | at most 60 ps | 23.5 ps worst | 28.5 ps worst |
+| Port-register skew | 5% of the period | 31.0 ps worst (slow corner, window 56.1 ps) | 49.6 ps worst |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; release 1.1's second draw of the final (`--seed 2`) 30 of 30, 19 of 20 with one survivor in control, listed in `signoff/pending` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100%, 100% |
 | DRC, LVS, routing | clean | 0 router violations; DRC 0 in the judged rules (58 of 288 windows); LVS by tracing, no device deck in ASAP7 | the same |
-| Sign-off | SIGNOFF PASS in both revisions | SIGNOFF PASS, 29 checks passed with the record compared, and the `--release` run the same | SIGNOFF PASS, 30 checks passed, and the `--release` run the same |
+| Sign-off | SIGNOFF PASS in both revisions | SIGNOFF PASS, 28 checks passed in `make signoff` (`--record`, which wrote runs/signoff.csv anew), and the `--release` run 29 with the record compared | SIGNOFF PASS, 29 checks passed, and the `--release` run 30 |
 
 Timing, power and IR figures for paths that touch the SRAM macros rest on
 their typical-only views and are estimates.
 
 ## Open items
 
-- The mended RTL is laid out and routed but not signed off: hold misses by
-  up to 8.6 ps at four endpoints of the base and 3.1 ps at two of the final,
-  the flow's ECO round failed in its routing, no `make signoff` has run on
-  it, and its views are not written again (runs/mends_layout.rst).
+- Hold is thin in both revisions after the ECO round: +4.7 ps at FF in the
+  base and +5.2 ps in the final (run mends_signoff). The ECO round aims at
+  5 ps in the flow's own timing, which read the base's worst hold 0.4 ps
+  better than sign-off did.
 - A mutant that inverts the reset value of the configuration request toggle
   survives in both revisions, beside the two listed in `signoff/pending`.
   Once the `clk` side has been reset it acts
@@ -121,14 +112,11 @@ their typical-only views and are estimates.
   units, in clusters of 1 to 8, and its first word is written 58 cycles after
   its first unit in the base and 60 in the final. A unit followed by a pause
   of the input waits for 31 later units, so its latency has no bound.
-- The four-state check of each revision's RTL is part of `make signoff`,
-  but release_1_1's `make signoff` did not include it, and no `make signoff`
-  has run it since. Run on its own, it passes on the mended RTL of both
-  revisions (runs/project_checks.rst).
+- The four-state check of each revision's RTL ran in `make signoff` for
+  the first time in run mends_signoff, and passed in both.
 - CI's time moves with the base's timing-driven global placement: 671 s on
   c73b9c2 and 1,439 s on dfe7d2a, both on the whole machine. It is within
   its aim of 20 minutes on the RTL that main carries now.
-- Hold at the fast corner is thin in both revisions (+6.2 ps and +6.0 ps).
 - The size targets of the specification (about 50,000 and 54,000 instances)
   are not met at the smallest accepted `RATE_ENTRIES`. The locked cell limit
   is not exceeded.
@@ -142,7 +130,10 @@ their typical-only views and are estimates.
   half of it is the data inputs' driving cell, which a chip times into the
   view's pin capacitance as one load and the block into the RC of the net.
   The views correct this for the clock pins only. The rest, up to 0.8 ps on
-  the clock side, was not traced (runs/readback.rst).
+  the clock side, was not traced (runs/readback.rst). In run mends_signoff
+  the largest port difference was -4.2 ps in the base (`ahb_hwdata[6]`,
+  setup at typical) and +3.0 ps in the final (`ahb_hwdata[7]`, hold at
+  typical), inside the read-back's 5 ps; these were not traced either.
 
 ## Using the repository
 
