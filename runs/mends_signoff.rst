@@ -91,7 +91,7 @@ Sign-off
 
 `record` is not applicable in a `--record` run, which writes
 runs/signoff.csv anew. `make release` followed on the same clone and
-layouts, from 13:33 to 13:52 on the whole machine, and compared the record:
+layouts, from 13:33 to 13:50 on the whole machine, and compared the record:
 
 .. code-block:: text
 
