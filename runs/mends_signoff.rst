@@ -76,6 +76,13 @@ V1.M2.EN.2 markers, and its GDS check nine missing wires, in the base, and
 the same kind in the final. With the swaps made in a session of their own,
 all three pass.
 
+A hold target of 10 ps was tried on the same databases in the flow's
+timing alone, after the run: the base took 113 swaps and its worst hold rose
+only from +5.16 to +5.61 ps (slow, `scan_in[15]`, whose path has no LVT cell
+left), the final took 75 and rose from +5.24 to +5.83 ps (fast, `wd_in[56]`
+of lane V's first macro). It was not kept: the worst paths have nothing left
+to swap, so more hold margin needs buffers and therefore routing.
+
 The rerouting ECO round of run mends_layout is no longer in the flow: after
 an incremental global route, OpenROAD's detailed router (26Q2) routed every
 net again over the existing wires (1.6 million markers in its first pass)

@@ -88,7 +88,9 @@ their typical-only views and are estimates.
 - Hold is thin in both revisions after the ECO round: +4.7 ps at FF in the
   base and +5.2 ps in the final (run mends_signoff). The ECO round aims at
   5 ps in the flow's own timing, which read the base's worst hold 0.4 ps
-  better than sign-off did.
+  better than sign-off did. A target of 10 ps gained under 1 ps, because
+  the worst paths have no LVT cell left to swap (runs/mends_signoff.rst);
+  more margin needs hold buffers and routing.
 - A mutant that inverts the reset value of the configuration request toggle
   survives in both revisions, beside the two listed in `signoff/pending`.
   Once the `clk` side has been reset it acts
