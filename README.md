@@ -117,8 +117,8 @@ their typical-only views and are estimates.
 - The four-state check of each revision's RTL ran in `make signoff` for
   the first time in run mends_signoff, and passed in both.
 - CI's time moves with the base's timing-driven global placement: 671 s on
-  c73b9c2 and 1,439 s on dfe7d2a, both on the whole machine. It is within
-  its aim of 20 minutes on the RTL that main carries now.
+  c73b9c2, 858 s on 678dfad and 1,439 s on dfe7d2a, on the whole machine. It
+  is within its aim of 20 minutes on the RTL that main carries now.
 - The size targets of the specification (about 50,000 and 54,000 instances)
   are not met at the smallest accepted `RATE_ENTRIES`. The locked cell limit
   is not exceeded.
@@ -163,14 +163,14 @@ its one-thread parts such as synthesis. The PASS or FAIL line of every step
 `check-floorplan`, `check-power-sources` and `early`) follows the logs at the
 end.
 
-On a clean checkout of c73b9c2, with `CI=true` and an empty `HOME`,
-`.ci/run` took 671 s (11 minutes) on all fifteen cores of the machine,
-alone, and all ten steps passed. The flow lane set the time: the base flow
-through placement ended at 609 s, while the function and four-state lanes
-ended at 122 s. On three cores (3cfbdb2, beside a detailed route) it took
-1,081 s. Earlier commits took up to 1,439 s (dfe7d2a, the whole machine),
-most of it the base's timing-driven global placement (828 s there), so CI's
-time moves with that placement.
+On a clean checkout of 678dfad, with `CI=true` and an empty `HOME`,
+`.ci/run` took 858 s (14 minutes) on the fifteen cores of the machine, with
+two four-thread timing sessions beside it for about three minutes early on, and
+all ten steps passed. The flow lane set the time: the base flow through
+placement ended at 768 s, while the function and four-state lanes ended at
+143 s. Earlier commits took 671 s (c73b9c2, the whole machine alone) and up
+to 1,439 s (dfe7d2a), most of it the base's timing-driven global placement,
+so CI's time moves with that placement.
 
 Other targets:
 
