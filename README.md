@@ -180,7 +180,7 @@ Other targets:
 | `make stitch`, `cts`, `groute`, `route`, `eco`, `final` | scan chains, clock trees, global and detailed routing, the ECO round (threshold-voltage swaps for hold) and the final layout with its GDS and picture |
 | `make views` | hand-off views: GDS, LEF, an early and a late Liberty view by corner (`flow/liberty.tcl`), netlist, SPEF, SDC by mode, the pin-order file and the scan chain view |
 | `make ... REVISION=final` | the same stages for the final revision under `build/final/`, from the patched copy of the RTL; its `power` stage is the base's frozen floorplan database (outline, pins, macros, taps and grid) with the final netlist read into it (`flow/frozen.tcl`) |
-| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base` and `final`) with the project's own checks (`make xcheck`, the four-state check of the revision's own RTL, and `make backend-checks`: scan shift, SLVT, floorplan, port skew, pin order and the scan chain view) and the read-backs, then `make compare-def`, `make compare-pins` and `make check-frozen`. Once the base's frozen floorplan exists, the two revisions are built side by side on their own cores (`BASE_CPUS`, `FINAL_CPUS`), with logs in `build/signoff_base.log` and `build/signoff_final.log`. Their detailed routes peak near 27 GB each, so they take turns under a lock, each on 14 threads. Each revision's ECO round (`make eco`, which `final` starts from) repairs the last hold misses on its routed database by swapping data-path cells from LVT to the RVT master of the same footprint and pins, so it adds no wire (`flow/eco.tcl`, swaps listed in `build/REVISION/eco/swaps.txt`). The views and clock reports of each revision run three at a time. `make signoff-revision REVISION=...` is one revision's half |
+| `make signoff` | rebuilds both revisions to GDS and views, runs the whole `signoff run` on each (`-D revision=base` and `final`) with the project's own checks (`make xcheck`, the four-state check of the revision's own RTL, and `make backend-checks`: scan shift, SLVT, floorplan, port skew, pin order and the scan chain view) and the read-backs, then `make compare-def`, `make compare-pins` and `make check-frozen`. Once the base's frozen floorplan exists, the two revisions are built side by side on their own cores (`BASE_CPUS`, `FINAL_CPUS`), with logs in `build/signoff_base.log` and `build/signoff_final.log`. Their detailed routes peak near 27 GB each, so they take turns under a lock, each on 14 threads. Each revision's ECO round (`make eco`, which `final` starts from) repairs the last hold misses on its routed database by swapping data-path cells from LVT to the RVT master of the same footprint and pins, so it adds no wire (`flow/eco.tcl` chooses the swaps on extracted parasitics and lists them in `build/REVISION/eco/swaps.txt`, and `flow/eco_apply.tcl` makes them on the routed database in a session of its own, since extraction drops the router's patches). The views and clock reports of each revision run three at a time. `make signoff-revision REVISION=...` is one revision's half |
 | `make release` | `signoff run ... --release` on both revisions' layouts, after `make signoff` |
 | `python3 eco/make_cases.py` | regenerates the weighting cases in `eco/cases/` from the reference model |
 | `make compare-def` | compares the two routed DEFs: outline, every pin, every macro and the grid's special wires |
