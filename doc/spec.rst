@@ -175,7 +175,10 @@ While a complete set waits for its swap, `cl_X_ready` is low, so a new load
 never overwrites a set that is about to become active. The exception is the
 bank hold, which may wait for a coder that returns a tile's code lengths
 before it reads on. In a cycle in which the lane's own bank keeps the hold on,
-`cl_X_ready` is high even with a set waiting. A set whose first length is taken
+`cl_X_ready` is high even with a set waiting. The lane's bank keeps the hold
+on while the hold is on and that lane's copy of the awaited bank is not yet
+empty, so from the cycle after the edge that takes its last beat `cl_X_ready`
+is low again while a set waits. A set whose first length is taken
 then (and not in the cycle of a swap) is dropped whole: `cl_X_ready` stays high
 up to its `cl_X_last`, and its lengths are counted for the load-error check
 but never stored. The waiting set stays and becomes active as usual, so the

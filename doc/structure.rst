@@ -98,7 +98,9 @@ where ``target`` is the bank that the next tile's first word claims and
 ``empty_all`` is true when that bank is empty in every lane. `tu_ready` is a
 register loaded with the inverse of the same next value, so it is low in
 exactly the cycles in which `hold` is high. Each lane gets
-``bank_blocks = first_next & ~empty(target)``, true when its own bank keeps
-the hold on in the next cycle, and loads its `cl_X_ready` register with
+``bank_blocks = first_next & ~empty'(target)``, true when its own bank keeps
+the hold on in the next cycle. It reads the bank's state after the edge, so a
+lane whose coder takes the bank's last beat in this cycle already counts as
+empty. The lane loads its `cl_X_ready` register with
 ``bank_blocks | dropping' | ~waiting'`` (the lane's next drop and waiting
 flags).

@@ -14,6 +14,7 @@ module cerise_bank_control (
   input  logic [7:0]  wr_addr,
   input  logic [63:0] wr_data,
   output logic        target_empty,
+  output logic        target_empty_next,
   output logic        rd_valid,
   input  logic        rd_ready,
   output logic [15:0] rd_data,
@@ -50,6 +51,7 @@ module cerise_bank_control (
   // and read again, so a read is issued as soon as the word register is down
   // to its last two beats.
   logic [1:0] state [2];
+  logic [1:0] state_next [2];
   logic [7:0] last_addr [2];
   logic       read_bank;
   logic [7:0] read_addr;
@@ -96,16 +98,14 @@ module cerise_bank_control (
 
   // Bank states
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic [1:0] state_next;
-
     // Every code of the two state bits is a legal state.
     always_comb begin
-      state_next = state[b];
+      state_next[b] = state[b];
       case (state[b])
-        EMPTY:   if (write & wr_first & claim_bank == b) state_next = wr_last ? FULL : FILLING;
-        FILLING: if (write & ~wr_first & wr_last & fill_bank == b) state_next = FULL;
-        FULL:    if (issue & read_bank == b) state_next = READING;
-        READING: if (final_taken & read_bank == b) state_next = EMPTY;
+        EMPTY:   if (write & wr_first & claim_bank == b) state_next[b] = wr_last ? FULL : FILLING;
+        FILLING: if (write & ~wr_first & wr_last & fill_bank == b) state_next[b] = FULL;
+        FULL:    if (issue & read_bank == b) state_next[b] = READING;
+        READING: if (final_taken & read_bank == b) state_next[b] = EMPTY;
       endcase
     end
 
@@ -113,7 +113,7 @@ module cerise_bank_control (
       if (reset) begin
         state[b] <= EMPTY;
       end else begin
-        state[b] <= state_next;
+        state[b] <= state_next[b];
       end
     end
 
@@ -125,11 +125,14 @@ module cerise_bank_control (
   end
 
   // A first word written now moves the claim on, so the first word offered
-  // next goes to the other bank
+  // next goes to the other bank. target_empty shows that bank now and
+  // target_empty_next after this edge, so a last beat taken now already
+  // counts as an empty bank.
   logic target_bank;
 
   assign target_bank = claim_bank ^ (write & wr_first);
   assign target_empty = state[target_bank] == EMPTY;
+  assign target_empty_next = state_next[target_bank] == EMPTY;
 
   // Macros
   logic        write_0;

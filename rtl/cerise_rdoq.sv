@@ -255,6 +255,7 @@ module cerise_rdoq #(
   logic [3:0]       wr_claim_next;
   logic [3:0]       hold_req;
   logic [3:0]       target_empty;
+  logic [3:0]       target_empty_next;
   logic [3:0]       bank_blocks;
   logic [3:0]       rd_valid;
   logic [3:0]       rd_ready;
@@ -383,81 +384,88 @@ module cerise_rdoq #(
   );
 
   cerise_bank_control u_bank_a (
-    .clk          (clk),
-    .reset        (lane_reset[0]),
-    .test_enable  (scan_en),
-    .hold         (hold),
-    .wr_valid     (wr_valid[0]),
-    .wr_first     (wr_first[0]),
-    .wr_last      (wr_last[0]),
-    .wr_addr      (wr_addr[0]),
-    .wr_data      (wr_data[0]),
-    .target_empty (target_empty[0]),
-    .rd_valid     (rd_valid[0]),
-    .rd_ready     (rd_ready[0]),
-    .rd_data      (rd_data[0]),
-    .rd_last      (rd_last[0])
+    .clk               (clk),
+    .reset             (lane_reset[0]),
+    .test_enable       (scan_en),
+    .hold              (hold),
+    .wr_valid          (wr_valid[0]),
+    .wr_first          (wr_first[0]),
+    .wr_last           (wr_last[0]),
+    .wr_addr           (wr_addr[0]),
+    .wr_data           (wr_data[0]),
+    .target_empty      (target_empty[0]),
+    .target_empty_next (target_empty_next[0]),
+    .rd_valid          (rd_valid[0]),
+    .rd_ready          (rd_ready[0]),
+    .rd_data           (rd_data[0]),
+    .rd_last           (rd_last[0])
   );
 
   cerise_bank_control u_bank_h (
-    .clk          (clk),
-    .reset        (lane_reset[1]),
-    .test_enable  (scan_en),
-    .hold         (hold),
-    .wr_valid     (wr_valid[1]),
-    .wr_first     (wr_first[1]),
-    .wr_last      (wr_last[1]),
-    .wr_addr      (wr_addr[1]),
-    .wr_data      (wr_data[1]),
-    .target_empty (target_empty[1]),
-    .rd_valid     (rd_valid[1]),
-    .rd_ready     (rd_ready[1]),
-    .rd_data      (rd_data[1]),
-    .rd_last      (rd_last[1])
+    .clk               (clk),
+    .reset             (lane_reset[1]),
+    .test_enable       (scan_en),
+    .hold              (hold),
+    .wr_valid          (wr_valid[1]),
+    .wr_first          (wr_first[1]),
+    .wr_last           (wr_last[1]),
+    .wr_addr           (wr_addr[1]),
+    .wr_data           (wr_data[1]),
+    .target_empty      (target_empty[1]),
+    .target_empty_next (target_empty_next[1]),
+    .rd_valid          (rd_valid[1]),
+    .rd_ready          (rd_ready[1]),
+    .rd_data           (rd_data[1]),
+    .rd_last           (rd_last[1])
   );
 
   cerise_bank_control u_bank_v (
-    .clk          (clk),
-    .reset        (lane_reset[2]),
-    .test_enable  (scan_en),
-    .hold         (hold),
-    .wr_valid     (wr_valid[2]),
-    .wr_first     (wr_first[2]),
-    .wr_last      (wr_last[2]),
-    .wr_addr      (wr_addr[2]),
-    .wr_data      (wr_data[2]),
-    .target_empty (target_empty[2]),
-    .rd_valid     (rd_valid[2]),
-    .rd_ready     (rd_ready[2]),
-    .rd_data      (rd_data[2]),
-    .rd_last      (rd_last[2])
+    .clk               (clk),
+    .reset             (lane_reset[2]),
+    .test_enable       (scan_en),
+    .hold              (hold),
+    .wr_valid          (wr_valid[2]),
+    .wr_first          (wr_first[2]),
+    .wr_last           (wr_last[2]),
+    .wr_addr           (wr_addr[2]),
+    .wr_data           (wr_data[2]),
+    .target_empty      (target_empty[2]),
+    .target_empty_next (target_empty_next[2]),
+    .rd_valid          (rd_valid[2]),
+    .rd_ready          (rd_ready[2]),
+    .rd_data           (rd_data[2]),
+    .rd_last           (rd_last[2])
   );
 
   cerise_bank_control u_bank_d (
-    .clk          (clk),
-    .reset        (lane_reset[3]),
-    .test_enable  (scan_en),
-    .hold         (hold),
-    .wr_valid     (wr_valid[3]),
-    .wr_first     (wr_first[3]),
-    .wr_last      (wr_last[3]),
-    .wr_addr      (wr_addr[3]),
-    .wr_data      (wr_data[3]),
-    .target_empty (target_empty[3]),
-    .rd_valid     (rd_valid[3]),
-    .rd_ready     (rd_ready[3]),
-    .rd_data      (rd_data[3]),
-    .rd_last      (rd_last[3])
+    .clk               (clk),
+    .reset             (lane_reset[3]),
+    .test_enable       (scan_en),
+    .hold              (hold),
+    .wr_valid          (wr_valid[3]),
+    .wr_first          (wr_first[3]),
+    .wr_last           (wr_last[3]),
+    .wr_addr           (wr_addr[3]),
+    .wr_data           (wr_data[3]),
+    .target_empty      (target_empty[3]),
+    .target_empty_next (target_empty_next[3]),
+    .rd_valid          (rd_valid[3]),
+    .rd_ready          (rd_ready[3]),
+    .rd_data           (rd_data[3]),
+    .rd_last           (rd_last[3])
   );
 
   // Global hold
   // The lanes run in lockstep, so their claim signals agree. While the hold
-  // is on, the first word waiting on wr_* is what still needs its bank.
+  // is on, the first word waiting on wr_* is what still needs its bank. A
+  // lane's bank keeps the hold on in the next cycle only if it is still not
+  // empty after this edge, so a lane whose coder takes the bank's last beat
+  // now has cl_X_ready low in the next cycle while a set waits.
   logic first_next;
 
   assign first_next = hold ? |(wr_valid & wr_first) : |wr_claim_next;
   assign hold_next = (first_next & ~&target_empty) | |hold_req;
-  assign bank_blocks = {4{first_next}} & ~target_empty;
+  assign bank_blocks = {4{first_next}} & ~target_empty_next;
 
   always_ff @(posedge clk) begin
     if (input_reset) begin
