@@ -104,7 +104,11 @@ completes in the same cycle in which a tile start reaches the rate lookup
 waits for the next tile start (or for no tile to be open). A set whose first
 length is taken while a complete set waits (in the bank hold) is dropped
 whole: `cl_X_ready` stays high up to its `cl_X_last`, its lengths are checked
-for the load error but not stored, and the waiting set stays.
+for the load error but not stored, and the waiting set stays. The lane's own
+bank keeps the hold on up to the edge that takes that bank's last beat
+(`rd_X_last`). From the next cycle `cl_X_ready` is low while a set waits, so
+a coder that returns the lengths of the tile it has just read never loses
+them.
 
 AHB-Lite registers
 ------------------
@@ -184,7 +188,8 @@ Requests that meet
    two words received before one frame start           the later replaces the earlier; only it is applied and counted
    set completes as a tile start reaches rate lookup   outside the bank hold, used by a tile whose first unit is taken at most 5 cycles (6 in final) before the set's last beat; else it waits
    set completes in the hold in front of a first unit  the set becomes active at once and that whole tile uses it
-   first length of a set in the hold, a set waiting    that set is dropped whole and the waiting set stays; a wrong length still sets the load error
+   first length of a set in the hold, a set waiting    that set is dropped whole and the waiting set stays, while the lane's own bank keeps the hold on; a wrong length still sets the load error
+   lane's awaited bank emptied, a set waiting          `cl_X_ready` is low from the cycle after the bank's last beat is taken, and the next set is taken after the swap
    set completes while no tile is open                 the set becomes active at once and `cl_X_ready` rises
    tile claims a bank still being read in any lane     bank hold: the write side and `tu_ready` stop until it is empty
    framing error                                       as in the specification's table; the sticky bit is set
