@@ -234,6 +234,27 @@ module cerise_tb;
     accepted_sampled = 0;
   end
 
+  // cl_X_ready in the cycle after a lane takes a tile's last beat
+  typedef struct {
+    int     lane;
+    longint cycle;
+    longint write_side;
+    bit     offered;
+    bit     ready;
+  } after_last_t;
+
+  bit          watch_after_last = 0;
+  after_last_t after_last[$];
+
+  always @(posedge clk) begin
+    if (checking && watch_after_last) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (read_tile[lane] > 0 && read_tile[lane] <= tiles.size() && tiles[read_tile[lane] - 1].read_done_cycle[lane] == cycle - 1)
+          after_last.push_back('{lane: lane, cycle: cycle, write_side: write_side, offered: cl_valid[lane], ready: cl_ready[lane]});
+      end
+    end
+  end
+
   function automatic void check_clk_reset_outputs(string when);
     if (tu_ready) bench::fail($sformatf("tu_ready high %s", when));
     for (int lane = 0; lane < LANES; lane++) begin
@@ -819,6 +840,8 @@ module cerise_tb;
     set_during_hold();
     sets_dropped_in_hold();
     returning_coder_64();
+    sets_after_awaited_bank();
+    set_at_hold_start();
   endtask
 
   // Short tiles back to back after rst_n, with a coder that reads a whole
@@ -1155,6 +1178,222 @@ module cerise_tb;
       bench::note($sformatf("%s: %0d tiles, %0d of the last %0d with levels that the table changes, %s", what, tiles.size(), changed, TILES - SETTLE,
                             bench::drop_summary()));
     end
+  endtask
+
+  // cl_X_ready in the recorded cycles after a lane took a tile's last beat. In
+  // a hold that is the cycle after the lane emptied the awaited bank, so with
+  // a set waiting cl_X_ready must be low. Counts those cycles at the start of
+  // a hold (0), inside it (1) and in its last cycle (2), and the cycles where
+  // the reference cannot tell whether a set waits.
+  function automatic void check_after_last(output int waited[3], output int unsure);
+    waited = '{default: 0};
+    unsure = 0;
+    foreach (after_last[i]) begin
+      after_last_t item = after_last[i];
+      completion_t at;
+      int          waiting;
+      if (bench::moved_at(item.cycle)) continue;
+      if (bench::awaited_bank_occupied(item.lane, item.cycle))
+        bench::fail($sformatf("lane %s: the reference keeps the awaited bank in cycle %0d, after the lane took its last beat", bench::lane_name(item.lane),
+                              item.cycle));
+      at.set_id = -1;
+      at.cycle = item.cycle;
+      at.write_side = item.write_side;
+      waiting = bench::set_waiting(item.lane, at);
+      if (waiting == 2) unsure++;
+      if (waiting != 1) continue;
+      if (bench::moved_at(item.cycle - 1)) waited[0]++;
+      else if (bench::moved_at(item.cycle + 1)) waited[2]++;
+      else waited[1]++;
+      if (item.ready)
+        bench::fail($sformatf("lane %s: cl_X_ready high in cycle %0d of a hold, after the lane took the awaited bank's last beat, with a set waiting",
+                              bench::lane_name(item.lane), item.cycle));
+    end
+  endfunction
+
+  // Tiles of 64 to 256 units, Y, U and V in turn, back to back, with a coder in
+  // every lane that takes a beat on 30 to 70% of cycles, offers a tile's 144
+  // lengths in the cycle after it takes that tile's last beat and reads on
+  // only once they are taken. The hold then often waits for a bank that a
+  // coder empties just before it offers a set while the set before waits, and
+  // that set must be stored and used by a later tile. Every set must be
+  // stored, with no doubt left in the reference, and every set complete
+  // before a later tile's first unit must be used. The reference must name
+  // one set for every tile, and no table only before its lane's first set is
+  // complete.
+  task automatic sets_after_awaited_bank();
+    localparam int TILES = 36;
+    string  what = "legal tiles with coders that return each set after the last beat";
+    longint holds = hold_cycles;
+    int     percent[LANES];
+    int     waited[3];
+    int     unsure;
+    int     changed = 0;
+    int     compared = 0;
+    int     unused = 0;
+
+    clk_reset(16);
+    for (int lane = 0; lane < LANES; lane++) begin
+      percent[lane] = $urandom_range(70, 30);
+      coder_ready_percent[lane] = percent[lane];
+      coder_sequential[lane] = 1;
+      coder_auto_kind[lane] = LENGTHS_UNIFORM;
+    end
+    for (int t = 0; t < TILES; t++) bench::queue_tile(t % 3, 64 * $urandom_range(4, 1));
+    after_last.delete();
+    watch_after_last = 1;
+    finish_traffic(what, 60000);
+    watch_after_last = 0;
+    all_coders(100, -1);
+    for (int lane = 0; lane < LANES; lane++) coder_sequential[lane] = 0;
+    if (tiles.size() != TILES) bench::fail($sformatf("%s: %0d tiles seen", what, tiles.size()));
+    if (hold_cycles == holds) bench::fail($sformatf("%s: the bank hold never fired", what));
+
+    check_after_last(waited, unsure);
+    if (waited[2] == 0) bench::fail($sformatf("%s: no set waited in the last cycle of a hold after the awaited bank's last beat", what));
+
+    // Every set stored, and used once a tile starts after it
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (completions[lane][i]) begin
+        completion_t done = completions[lane][i];
+        int status = bench::dropped_set(lane, i);
+        bit expected = 0;
+        if (status != 0)
+          bench::fail($sformatf("lane %s: the reference gives %0d for the drop of the set begun in cycle %0d, expected 0", bench::lane_name(lane), status,
+                                done.start_cycle));
+        foreach (tiles[t]) expected |= tiles[t].accept_cycle[0] > done.cycle;
+        if (!expected) unused++;
+        else if (!set_used[lane].exists(done.set_id))
+          bench::fail($sformatf("lane %s: the set begun in cycle %0d and complete in cycle %0d was never used", bench::lane_name(lane), done.start_cycle,
+                                done.cycle));
+      end
+    end
+
+    // The set of each tile, and levels that tell it from the set before
+    foreach (tiles[t]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        candidate_t used = null;
+        candidate_t previous = new();
+        bit         complete = 0;
+        foreach (completions[lane][i]) complete |= completions[lane][i].cycle < tiles[t].accept_cycle[0];
+        foreach (tiles[t].candidates[lane][k]) begin
+          if (tiles[t].candidates[lane][k].set_id < 0 && complete)
+            bench::fail($sformatf("lane %s tile %0d: the reference accepts no table, with a set complete before its first unit", bench::lane_name(lane), t));
+          if (tiles[t].candidates[lane][k].alive) used = tiles[t].candidates[lane][k];
+        end
+        if (tiles[t].candidates[lane].size() > 1)
+          bench::fail($sformatf("lane %s tile %0d: the reference accepts %0d table sets", bench::lane_name(lane), t, tiles[t].candidates[lane].size()));
+        if (used == null || used.set_id < 0) continue;
+        previous.set_id = -1;
+        foreach (completions[lane][i]) begin
+          if (completions[lane][i].set_id == used.set_id && i > 0) previous.set_id = completions[lane][i - 1].set_id;
+        end
+        if (previous.set_id < 0) continue;
+        bench::tile_levels(tiles[t], lane, previous);
+        compared++;
+        if (previous.levels != used.levels) changed++;
+      end
+    end
+    if (changed < compared / 2)
+      bench::fail($sformatf("%s: only %0d of %0d tile planes have levels that tell their set from the one before", what, changed, compared));
+    bench::note($sformatf("%s: ready %0d, %0d, %0d and %0d%% in lanes A, H, V and D, %0d hold cycles", what, percent[0], percent[1], percent[2],
+                          percent[3], hold_cycles - holds));
+    bench::note($sformatf("%s: a set waiting after the awaited bank's last beat %0d times inside a hold and %0d in its last cycle, %0d cycles unsure",
+                          what, waited[1], waited[2], unsure));
+    bench::note($sformatf("%s: %0d of %0d tile planes told apart from the set before, %0d sets complete after the last tile's first unit, %s", what,
+                          changed, compared, unused, bench::drop_summary()));
+  endtask
+
+  // Lane A's coder takes the last beat of the awaited bank at the edge just
+  // before the hold's first cycle, with a set waiting, and offers its next set
+  // in that cycle. The other coders keep their banks, so the third 64-unit
+  // tile's first word starts the hold. Lane A reads the first tile at full
+  // rate from a fixed point after its bank is full, and idle cycles in front
+  // of the third tile move the hold until it starts just after that beat.
+  // The bank reads again every second cycle while its coder stalls, so only
+  // the idle cycles place the beat to the cycle. The waiting set is all 63s
+  // and completes just after the third tile's first unit has read the
+  // tables, so the 256-unit fourth tile uses it (levels all 0) and the fifth
+  // uses the set offered in the hold.
+  task automatic set_at_hold_start();
+    localparam int ATTEMPTS = 4;
+    localparam int READ_DELAY = 60;
+    string what = "a set offered in the first cycle of a hold after the awaited bank's last beat";
+    int    gap = 4;
+    bit    placed = 0;
+
+    for (int attempt = 0; attempt < ATTEMPTS && !placed; attempt++) begin
+      int     dear_set;
+      int     offered_set;
+      longint base;
+      longint start;
+      longint limit;
+      int     miss;
+      int     waited[3];
+      int     unsure;
+      bit     offered = 0;
+
+      clk_reset(16);
+      all_coders(100, -1);
+      send_sets(LENGTHS_UNIFORM);
+      wait_sets();
+      for (int lane = 0; lane < LANES; lane++) coder_hold[lane] = 1;
+      base = units_accepted;
+      dear_set = hold_case_set(63);
+      bench::request_set(0, dear_set, LENGTHS, base + 138);
+      coder_sequential[0] = 1;
+      coder_auto_kind[0] = LENGTHS_UNIFORM;
+      bench::queue_tile(0, 64);
+      bench::queue_tile(1, 64);
+      bench::queue_tile(2, 64);
+      bench::queue_tile(0, 256);
+      bench::queue_tile(1, 64);
+      unit_queue[128].delay = gap;
+      after_last.delete();
+      watch_after_last = 1;
+
+      limit = cycle + 2000;
+      while (!(tiles.size() > 0 && tiles[0].full_cycle[0] >= 0) && cycle < limit) @(posedge clk);
+      wait_clk(READ_DELAY);
+      #0.1;
+      coder_hold[0] = 0;
+      while (coder_sets_requested[0] < 3 && cycle < limit) @(posedge clk);
+      coder_auto_kind[0] = -1;
+      offered_set = coder_sets_requested[0] == 3 ? next_set_id - 1 : -1;
+      wait_clk(20);
+      for (int lane = 1; lane < LANES; lane++) coder_hold[lane] = 0;
+      finish_traffic(what, 6000);
+      watch_after_last = 0;
+      coder_sequential[0] = 0;
+
+      // First cycle of the hold, against the cycle after lane A's last beat of the first tile
+      if (tiles.size() != 5) begin
+        bench::fail($sformatf("%s: %0d tiles seen", what, tiles.size()));
+        break;
+      end
+      start = tiles[2].accept_cycle[0];
+      while (start < cycle && bench::moved_at(start)) start++;
+      miss = int'(start - 1 - tiles[0].read_done_cycle[0]);
+      if (miss != 0) begin
+        bench::note($sformatf("%s: with %0d idle cycles lane A's last beat came %0d cycles before the edge ahead of the hold", what, gap, miss));
+        gap -= miss;
+        if (gap < 0) break;
+        continue;
+      end
+      placed = 1;
+
+      check_after_last(waited, unsure);
+      foreach (after_last[i]) offered |= after_last[i].lane == 0 && after_last[i].cycle == start && after_last[i].offered;
+      if (!offered) bench::fail($sformatf("%s: lane A did not offer its set in the hold's first cycle", what));
+      if (waited[0] != 1 || unsure != 0)
+        bench::fail($sformatf("%s: the reference gives %0d such cycles with a set waiting and %0d unsure, expected 1 and 0", what, waited[0], unsure));
+      if (!set_used[0].exists(dear_set) || tiles[3].candidates[0].size() != 1 || tiles[3].candidates[0][0].set_id != dear_set)
+        bench::fail($sformatf("%s: the fourth tile did not use the set that waited", what));
+      if (offered_set < 0 || !set_used[0].exists(offered_set) || tiles[4].candidates[0].size() != 1 || tiles[4].candidates[0][0].set_id != offered_set)
+        bench::fail($sformatf("%s: the fifth tile did not use the set offered in the hold's first cycle", what));
+      bench::note($sformatf("%s: placed with %0d idle cycles, hold from cycle %0d", what, gap, start));
+    end
+    if (!placed) bench::fail($sformatf("%s: lane A's last beat never fell just before the hold", what));
   endtask
 
   // Cycles between the last beat of one set and the first of the next, in every lane

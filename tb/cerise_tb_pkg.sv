@@ -118,6 +118,7 @@ package cerise_tb_pkg;
     bit             vector_failed[LANES];
     longint         read_done_cycle[LANES];
     longint         full_cycle[LANES];
+    longint         first_word_cycle[LANES];
 
     function int words();
       return (units + 7) / 8;
@@ -613,6 +614,7 @@ package cerise_tb_pkg;
       tile.has_vector = vector_mode;
       foreach (tile.read_done_cycle[lane]) tile.read_done_cycle[lane] = -1;
       foreach (tile.full_cycle[lane]) tile.full_cycle[lane] = -1;
+      foreach (tile.first_word_cycle[lane]) tile.first_word_cycle[lane] = -1;
       tiles.push_back(tile);
       open_tile = tile;
     endfunction
@@ -948,10 +950,12 @@ package cerise_tb_pkg;
       return result;
     endfunction
 
-    // A set whose first beat is taken in a bank hold while a complete set
-    // still waits for its swap is dropped whole, and the waiting set stays:
-    // 0 stored, 1 dropped, 2 too close to tell. Outside a hold cl_X_ready is
-    // low while a set waits, so a set that starts there is stored. A result
+    // A set whose first beat is taken in a bank hold, while the lane's copy
+    // of the awaited bank is not yet empty and a complete set still waits for
+    // its swap, is dropped whole, and the waiting set stays: 0 stored, 1
+    // dropped, 2 too close to tell. In every other cycle cl_X_ready is low
+    // while a set waits, so a set that starts there is stored. That includes
+    // the cycle after the lane takes the awaited bank's last beat. A result
     // is kept once the write side has moved well past the set's first beat,
     // where no later tile or step can change it.
     static function int dropped_set(int lane, int index);
@@ -962,11 +966,28 @@ package cerise_tb_pkg;
       start.set_id = done.set_id;
       start.write_side = done.start_write_side;
       start.cycle = done.start_cycle;
-      if (moved_at(start.cycle)) result = 0;
+      if (moved_at(start.cycle) || !awaited_bank_occupied(lane, start.cycle)) result = 0;
       else result = dropped_behind(lane, index - 1, start);
       if (cycle > start.cycle + 4 && write_side > start.write_side + swap_lead() + 3 + 2 * BUSY_MARGIN + SWAP_WINDOW)
         drop_known[lane][index] = result;
       return result;
+    endfunction
+
+    // Whether the lane's copy of the awaited bank still holds a tile in this
+    // cycle of a hold. The held first word is that of the earliest tile not
+    // yet written, and its bank holds the tile two before it until the lane
+    // takes that tile's last beat, so it is empty from the next cycle.
+    static function bit awaited_bank_occupied(int lane, longint at);
+      int     held = 0;
+      longint done;
+      foreach (tiles[i]) begin
+        longint written = tiles[i].first_word_cycle[lane];
+        if (written < 0 || written >= at) break;
+        held++;
+      end
+      if (held < 2) return 0;
+      done = tiles[held - 2].read_done_cycle[lane];
+      return done < 0 || done >= at;
     endfunction
 
     // Whether a set starting at this point is dropped behind the complete sets
@@ -983,6 +1004,22 @@ package cerise_tb_pkg;
         else status = 2;
         if (earlier == 0) return status;
         return status == dropped_behind(lane, j - 1, start) ? status : 2;
+      end
+      return 0;
+    endfunction
+
+    // Whether a complete set waits for its swap in this cycle: 0 no, 1 yes,
+    // 2 too close to tell
+    static function int set_waiting(int lane, completion_t at);
+      for (int j = completions[lane].size() - 1; j >= 0; j--) begin
+        int dropped;
+        int swapped;
+        if (completions[lane][j].cycle >= at.cycle) continue;
+        dropped = dropped_set(lane, j);
+        if (dropped == 1) continue;
+        if (dropped == 2) return 2;
+        swapped = swapped_before(completions[lane][j], at);
+        return swapped == 1 ? 0 : swapped == 0 ? 1 : 2;
       end
       return 0;
     endfunction
@@ -1107,6 +1144,7 @@ package cerise_tb_pkg;
       tile = tiles[write_tile[lane]];
       if (address != write_word[lane]) fail($sformatf("lane %s tile %0d: bank write at address %0d, expected %0d", lane_name(lane), tile.index, address, write_word[lane]));
       if (bank != tile.index % 2) fail($sformatf("lane %s tile %0d: written to bank %0d", lane_name(lane), tile.index, bank));
+      if (write_word[lane] == 0) tile.first_word_cycle[lane] = write_cycle;
 
       // The bank must be empty: the tile two before has been read to its last beat
       if (write_word[lane] == 0 && write_tile[lane] >= 2) begin
