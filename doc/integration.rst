@@ -269,8 +269,10 @@ defaults. The coder returns one set of code lengths per lane after each tile
 that it has read. It may wait until that set has been taken before it reads
 the next tile, because `cl_X_ready` stays high while the lane's bank keeps the
 bank hold on. A set sent then while an earlier set still waits is dropped, and
-the earlier set is used. Until
-a lane has a set, it writes the plain quantizer levels.
+the earlier set is used. Once the coder has taken the last beat of that bank,
+`cl_X_ready` is low until the earlier set has swapped, so the lengths of the
+tile just read wait at the port and are used by a later tile. Until a lane
+has a set, it writes the plain quantizer levels.
 
 Power
 -----
