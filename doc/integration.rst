@@ -12,11 +12,13 @@ floorplan, so it takes the base's place at the chip without any change to the
 chip's floorplan, pins or power hookup.
 
 Every measured figure is kept in the tables under `Figures`_ at the end, with
-the run that made it: mends_signoff (commit a0749a2, runs/mends_signoff.rst)
-for both revisions, which signed off the RTL with the port mends
-(runs/design_mends.rst) laid out and routed again in the frozen floorplan
-(run mends_layout) and repaired for hold by an ECO round on the routed
-layouts.
+the run that made it: ready_signoff (commit @COMMIT@, runs/ready_signoff.rst)
+for both revisions, which laid out the RTL with the rate tables' change to
+`cl_X_ready` (see `Resets and start-up`_) again in the frozen floorplan and
+repaired it for hold by the ECO round on the routed layouts. The base passed
+its whole sign-off and the project's checks in that run. The final's sign-off
+failed, because 28 pins are over the 320 ps slew limit at slow, and its views
+missed the read-back at two AHB inputs (see `Timing with the Liberty views`_).
 
 Deliverables
 ------------
@@ -150,9 +152,9 @@ latest windows: the input setup constraints and each output's latest
 clock-to-output delay. The early view holds the earliest: the input hold
 constraints and each output's earliest clock-to-output delay over all its
 paths. For `tu_ready` in the final revision at slow, with 80 ps at the clock
-pin and 3 fF of load, the early view gives 510 ps falling and 531 ps rising
-(the path from `u_input.ready_reg`) and the late view 738 ps falling and
-764 ps rising (the path from the reset synchronizer's third stage). The chip reads the early view for
+pin and 3 fF of load, the early view gives 489 ps falling and 483 ps rising
+(the path from `u_input.ready_reg`) and the late view 677 ps falling and
+702 ps rising (the path from the reset synchronizer's third stage). The chip reads the early view for
 its min analysis and the late view for its max analysis, at the same corner:
 
 .. code-block:: tcl
@@ -188,17 +190,17 @@ extrapolates. An input's capacitance is that of the whole net behind the pin
 inside the block. An output's is 0, because its tables take only the load
 outside the pin.
 
-The clock ports need a word of warning. In release 1.0's final layout, `clk`
-runs about 60 um from its pin to the root of the lane trees on a net of
-12.4 fF, and the port registers' tree starts near the pin. At slow, the BUFx4
-that the functional constraints put on the pin reaches the first buffer of that
-tree 24.6 ps after its input edge through the RC of the net. The same cell
-into the pin's 16.9 fF taken as one load, as a chip's timer takes it, followed
-by a bare slew from the pin to that buffer, gives 31.7 ps. The views are
-therefore taken with that BUFx4 in place, less its delay into the pin's
-capacitance, so a chip whose clock driver at the pin is a BUFx4 or alike gets
-the block's own timing. A much stronger or weaker driver moves the port
-registers' clock by part of those 7 ps, in either direction.
+The clock ports need a word of warning. In the final layout of run
+ready_signoff, `clk` runs about 60 um from its pin to the root of the lane
+trees on a net of 12.3 fF, and the port registers' tree starts near the pin.
+At slow, the BUFx4 that the functional constraints put on the pin reaches the
+first buffer of that tree 24.9 ps after its input edge through the RC of the
+net. The same cell into the pin's 16.8 fF taken as one load, as a chip's timer
+takes it, followed by a bare slew from the pin to that buffer, gives 31.9 ps.
+The views are therefore taken with that BUFx4 in place, less its delay into
+the pin's capacitance, so a chip whose clock driver at the pin is a BUFx4 or
+alike gets the block's own timing. A much stronger or weaker driver moves the
+port registers' clock by part of those 7 ps, in either direction.
 
 `rst_n` and `hresetn` carry a recovery arc against their own clock. Its value
 is the delay from the pin to the synchronizers, with their recovery time, and
@@ -212,11 +214,13 @@ functional mode holds them at 0, and the scan ports are timed in that mode as
 any other port. The `ahb_hrdata` bits that the block ties off have no arcs.
 
 Read back under a top with the specification's budgets (runs/readback.rst,
-`make readback-timing`), the views of run mends_signoff gave every port
-group's worst slack within 1.7 ps (base) and 1.8 ps (final) of the routed
-block's, at every corner. Every port's was within 4.2 ps in the base (largest
-`ahb_hwdata[6]`, setup at typical) and 3.0 ps in the final
-(`ahb_hwdata[7]`, hold at typical), inside the read-back's 5 ps.
+`make readback-timing`), the views of run ready_signoff gave every port
+group's worst slack within 1.7 ps (base) and 2.2 ps (final) of the routed
+block's, at every corner. Every port's was within 1.8 ps in the base (largest
+`cl_a_last`, hold at slow), inside the read-back's 5 ps. In the final,
+`ahb_hwdata[1]` and `ahb_hwdata[4]` were over the 5 ps at every corner
+(largest 8.8 ps at `ahb_hwdata[4]`, setup at slow), so the final's read-back
+failed, and every other port was within 5 ps.
 
 The clock reports (scripts/clock_report.tcl, `make clock-reports`) measure the
 insertion delay at every register and macro clock pin with extracted
@@ -314,18 +318,18 @@ layout, so every figure here is an estimate.
 
 .. table:: Static IR drop at the typical corner, 0.7 V supply, each macro at 2.53 mW from Liberty plus the specification's 3 mW (estimates)
 
-   =================== ========================= ==============================================
-   Figure              Base                      Final
-   =================== ========================= ==============================================
-   power of the macros 44.2 mW                   44.2 mW
-   VDD drop            0.64% (4.48 mV)           0.83% (5.79 mV)
-   VDD worst node      `u_bank_v.u_ram0.u_macro` `clkbuf_2_1__f_clk_regs`
-   VSS drop            0.68% (4.79 mV)           0.74% (5.15 mV)
-   VSS worst node      `u_bank_a.u_ram1.u_macro` `u_bank_a.last_addr[0][6]_reg`
-   =================== ========================= ==============================================
+   =================== =========================== ==============================================
+   Figure              Base                        Final
+   =================== =========================== ==============================================
+   power of the macros 44.2 mW                     44.2 mW
+   VDD drop            0.64% (4.48 mV)             0.64% (4.48 mV)
+   VDD worst node      `u_bank_v.u_ram0.u_macro`   `u_bank_v.u_ram0.u_macro`
+   VSS drop            0.71% (4.97 mV)             0.70% (4.92 mV)
+   VSS worst node      `u_bank_v.read_addr[5]_reg` `u_bank_a.last_addr[1][5]_reg`
+   =================== =========================== ==============================================
 
 The figures come from the whole sign-off of each revision in run
-mends_signoff. From the project's root, with build/ holding the routed
+ready_signoff. From the project's root, with build/ holding the routed
 layouts, these lines run the power and ir checks alone again:
 
 .. code-block:: text
@@ -401,12 +405,12 @@ that value to `scan_out`:
 .. code-block:: text
 
    chain  scan_in       scan_out       clock   flops  inversions
-   0      scan_in[0]    scan_out[0]    clk       616         616
+   0      scan_in[0]    scan_out[0]    clk       622         622
 
    chain 0
    position load unload  instance
-          1    0      0  u_lane_d.u_traceback.path[159]_reg
-          2    1      1  u_lane_d.u_traceback.path[165]_reg
+          1    0      0  u_lane_d.u_traceback.path[47]_reg
+          2    1      1  u_lane_d.u_traceback.path[45]_reg
 
 The stitch stage's chain list (build/REVISION/stitch/chains.txt) is its
 source. `make check-scan-view` traces every chain through the routed netlist
@@ -439,8 +443,8 @@ each layout's occupied area, and in these two layouts they are the same.
                                 that it serves                        serves
    Timing views                 the base's                            new Liberty, netlist, SPEF and SDC
    Scan chains                  the base's lengths                    new lengths and order
-   Power and IR drop            the power table under `Figures`_      lower power and higher IR drop, in the
-                                                                      same table
+   Power and IR drop            the power table under `Figures`_      lower power and about the same IR drop,
+                                                                      in the same table
    ============================ ===================================== =========================================
 
 With `WEIGHT_EN` clear the final revision writes exactly the levels of the
@@ -457,7 +461,7 @@ code-length set may end one cycle later and still serve a tile.
 The final netlist was placed, clocked and routed again, so every timing view
 differs. The chip's timing must be run again with the final revision's views,
 and the chip's clock balance checked against the final revision's insertion
-delay, whose mean at the registers is later than the base's at every corner. The chip's power and IR
+delay, whose mean at the registers differs from the base's at every corner. The chip's power and IR
 analysis must take the final revision's figures, and the test patterns must
 be generated again for the new chains.
 
@@ -479,7 +483,7 @@ budgets).
 Figures
 -------
 
-Every figure below comes from run mends_signoff (commit a0749a2) for both
+Every figure below comes from run ready_signoff (commit @COMMIT@) for both
 revisions. The clock figures are from the clock reports of its routed
 layouts (build/REVISION/final/clock_CORNER.txt), the Liberty figures from the
 views that flow/liberty.tcl wrote from them, and the rest from the whole
@@ -491,15 +495,15 @@ checks on it.
    ====== ========= ======= ======== ========= ======== ========= ========== =========
    Clock  Sinks     Corner  Base min Base mean Base max Final min Final mean Final max
    ====== ========= ======= ======== ========= ======== ========= ========== =========
-   `clk`  registers slow    278.9    316.7     358.4    280.4     324.4      374.6
-   `clk`  registers typical 206.1    233.6     262.9    206.1     237.9      284.3
-   `clk`  registers fast    166.2    188.5     211.2    165.1     190.6      235.2
-   `clk`  SRAMs     slow    350.0    357.7     365.0    368.3     382.0      397.3
-   `clk`  SRAMs     typical 259.1    265.2     271.2    271.1     284.8      299.9
-   `clk`  SRAMs     fast    209.7    215.0     220.4    218.0     231.8      247.0
-   `hclk` registers slow    171.8    178.4     184.8    178.6     194.7      206.1
-   `hclk` registers typical 125.2    128.9     133.7    130.0     140.3      148.2
-   `hclk` registers fast    99.8     102.5     106.5    103.6     111.1      117.2
+   `clk`  registers slow    275.8    315.2     383.9    280.2     316.5      361.0
+   `clk`  registers typical 201.9    232.8     282.3    205.5     232.3      268.5
+   `clk`  registers fast    162.0    188.1     226.2    164.8     186.3      220.9
+   `clk`  SRAMs     slow    340.3    347.0     353.8    360.4     368.2      372.8
+   `clk`  SRAMs     typical 249.1    256.3     263.1    265.9     273.9      278.7
+   `clk`  SRAMs     fast    199.6    207.2     214.0    214.6     222.8      227.7
+   `hclk` registers slow    170.3    175.8     180.6    181.0     194.0      204.5
+   `hclk` registers typical 123.8    127.0     130.0    131.6     140.1      147.3
+   `hclk` registers fast    98.3     101.2     103.3    105.0     111.1      116.6
    ====== ========= ======= ======== ========= ======== ========= ========== =========
 
 .. table:: Clock tree path of the Liberty views from the pin to the earliest and latest sink, SRAMs included, rising edge at a pin slew of 80 ps, in ps
@@ -507,12 +511,12 @@ checks on it.
    ====== ======= ======== ======== ========= =========
    Clock  Corner  Base min Base max Final min Final max
    ====== ======= ======== ======== ========= =========
-   `clk`  slow    229.4    361.9    231.3     396.9
-   `clk`  typical 174.5    274.1    174.6     305.3
-   `clk`  fast    143.2    225.0    142.4     253.8
-   `hclk` slow    132.7    172.5    135.9     192.5
-   `hclk` typical 100.0    128.1    102.5     141.7
-   `hclk` fast    81.4     103.6    83.0      113.7
+   `clk`  slow    224.1    383.6    227.9     368.4
+   `clk`  typical 169.1    286.1    172.2     281.0
+   `clk`  fast    138.2    230.5    140.8     232.0
+   `hclk` slow    132.7    170.6    135.7     187.6
+   `hclk` typical 99.4     125.8    103.2     139.0
+   `hclk` fast    80.8     101.2    84.4      111.8
    ====== ======= ======== ======== ========= =========
 
 .. table:: Port registers farthest from the mean arrival (ps, window 56.1 on `clk` and 100 on `hclk`)
@@ -520,12 +524,12 @@ checks on it.
    ====== ======= ===== =====
    Clock  Corner  Base  Final
    ====== ======= ===== =====
-   `clk`  slow    +31.0 +49.6
-   `clk`  typical +24.9 +45.6
-   `clk`  fast    +22.5 +43.8
-   `hclk` slow    -6.5  -16.0
-   `hclk` typical +4.8  -10.3
-   `hclk` fast    +3.9  -7.3
+   `clk`  slow    +37.6 +40.0
+   `clk`  typical +26.8 +36.1
+   `clk`  fast    +20.6 +34.5
+   `hclk` slow    -5.6  -13.0
+   `hclk` typical -3.2  -8.5
+   `hclk` fast    -2.2  -6.1
    ====== ======= ===== =====
 
 .. table:: Block timing with extracted parasitics (slack in ps)
@@ -533,13 +537,13 @@ checks on it.
    ============================= ====== ======
    Figure                        Base   Final
    ============================= ====== ======
-   setup, `func`, slow           +15.8  +12.8
-   setup, `func`, typical        +257.8 +244.7
-   setup, `func`, fast           +360.4 +350.9
-   hold, `func`, slow            +5.3   +10.8
-   hold, `func`, typical         +5.7   +13.3
-   hold, `func`, fast            +4.7   +5.2
-   setup, `shift`, slow          +950   +954
+   setup, `func`, slow           +16.5  +18.9
+   setup, `func`, typical        +217.3 +232.5
+   setup, `func`, fast           +328.0 +334.3
+   hold, `func`, slow            +17.9  +6.4
+   hold, `func`, typical         +13.6  +6.6
+   hold, `func`, fast            +5.4   +1.2
+   setup, `shift`, slow          +924   +982
    ============================= ====== ======
 
 .. table:: Power and IR drop at the typical corner (estimates)
@@ -547,10 +551,10 @@ checks on it.
    =============================================== =============== ===============
    Figure                                          Base            Final
    =============================================== =============== ===============
-   power, bench run ``test=workload``, `func`      61.5 mW         60.1 mW
+   power, bench run ``test=workload``, `func`      61.5 mW         60.2 mW
    of which the SRAM macros                        44.2 mW         44.2 mW
-   IR drop, VDD                                    0.64% (4.48 mV) 0.83% (5.79 mV)
-   IR drop, VSS                                    0.68% (4.79 mV) 0.74% (5.15 mV)
+   IR drop, VDD                                    0.64% (4.48 mV) 0.64% (4.48 mV)
+   IR drop, VSS                                    0.71% (4.97 mV) 0.70% (4.92 mV)
    =============================================== =============== ===============
 
 The power comes from activity simulated without cell delays, so glitch power
@@ -571,17 +575,17 @@ is left out.
    ============ ========== ==========
    Chains       Base       Final
    ============ ========== ==========
-   0 to 3       594 to 595 611
-   4 to 7       653        686 to 687
-   8 to 11      596        604
-   12 to 15     567        609 to 610
+   0 to 3       630 to 631 622 to 623
+   4 to 7       610 to 611 675 to 676
+   8 to 11      632        601 to 602
+   12 to 15     537 to 538 611
    16           269        272
    ============ ========== ==========
 
 Scan shift was simulated through all 17 chains on the routed netlist of each
-revision, with 2,839 bits compared in the base and 3,013 in the final.
+revision, with 2,482 bits compared in the base and 2,826 in the final.
 
-.. table:: Frozen floorplan, the final against the base (run mends_signoff)
+.. table:: Frozen floorplan, the final against the base (run ready_signoff)
 
    ============================================== =======================================
    Check                                          Result
