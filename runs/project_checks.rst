@@ -498,6 +498,7 @@ bad inputs:
    LVT twin looked up as BUFx3 (RVT) in place of the same name    ECO FAIL, exit 1
    a list that swaps port_buffer_177 from an RVT master it lacks  ECO FAIL, exit 1
    a list that names an instance the database does not hold       ECO FAIL, exit 1
+   a slew report with a line that is neither a heading nor a pin  ECO FAIL, exit 1
    ============================================================== ==========================
 
 .. code-block:: text
@@ -505,9 +506,12 @@ bad inputs:
    ECO FAIL: BUFx2_ASAP7_75t_L and BUFx3_ASAP7_75t_R differ in size
    ECO FAIL: port_buffer_177 is BUFx2_ASAP7_75t_L, not BUFx2_ASAP7_75t_R
    ECO FAIL: no instance no_such_cell
+   ECO FAIL: unread line in the slew report: max slew at a corner that the report does not name
 
 The first ran on a copy of `flow/eco.tcl` of commit 031b4ad with the twin's
 name changed and the parasitics read from the SPEF that the earlier round
 had extracted, the other two on `flow/eco_apply.tcl` of commit a0749a2 with
 the list in a scratch build folder. The pin-shape comparison was not provoked on its own: no two
-masters of the same size and different pins were tried.
+masters of the same size and different pins were tried. The fourth ran on a copy of `flow/eco.tcl` of
+commit 69b2a4c on the final's routed database of run ready_signoff, with a line added to the text of
+the timer's slew report and the parasitics read from the SPEF of that run's ECO round.
