@@ -476,3 +476,36 @@ machine with eight threads a session:
 
 The pin orders were compared against the base's pin-order view of
 base_rebuild, which release 1.0 reproduced.
+
+The final revision of ready_signoff
+-----------------------------------
+
+In run ready_signoff (runs/ready_signoff.rst) the final's views missed the
+read-back at two AHB inputs, at every corner, on the layout of commit bf08a86:
+
+.. code-block:: text
+
+   FAIL final slow: ahb_in setup: view 248.1 against block 248.1, largest port difference 8.8 ps at ahb_hwdata[4]
+   FAIL final slow: ahb_in hold: view 28.8 against block 26.8, largest port difference 8.2 ps at ahb_hwdata[4]
+   READBACK TIMING FAIL final: 6 problems
+
+The view reads `ahb_hwdata[4]` 8.8 ps tighter for setup and 8.2 ps looser
+for hold than the block (slack 506.9 against 515.7 ps, and 59.1 against
+50.9 ps, at slow), and `ahb_hwdata[1]` 7.8 and 7.4 ps. Both are the later
+arrival of the same cause that we traced in the input hold difference above,
+grown with the net. The first cell behind each pin, a BUFx2, is placed about
+60 um west of it (`_079182_` at x = 147.4 um for the pin at 211.2 um), so
+the port net carries 16.5 fF of wire for `ahb_hwdata[4]` and 15.6 fF for
+`ahb_hwdata[1]`. A chip's timer drives that capacitance from the functional
+SDC's BUFx2 as one load, and the block drives the RC of the net, which
+reaches the buffer sooner. `ahb_hwdata[0]` and `ahb_hwdata[7]` have 10.3 and
+10.6 fF and read 4.5 and 5.0 ps. The base's largest port difference in the
+same run was +1.8 ps (`cl_a_last`, hold at slow).
+
+The two rows of scripts/readback_known.txt for the final's `ahb_in` group
+accept view-minus-block differences from −9.5 to +0.5 ps for setup and from
+−0.5 to +9.0 ps for hold, the sign that this cause gives, and every port of
+the group must lie in them. The layout was not changed for it: the AHB
+inputs keep about 250 ps of setup slack and 11 ps of hold slack in the block
+at fast, and a flow that keeps each port's first cell at its pin would need
+the layout to be placed and routed again.
