@@ -2,7 +2,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -104,7 +104,7 @@
-      - Sets completing from 1 cycle before to 12 after a tile start with the next set sent at once, the stream's end with a coder that reads on only after its set is taken, sets of 143, 1, 145 and 150 beats, lambda changing while a set loads, two sets back to back after rst_n with no tile open, the second taken 2 cycles after the first's last beat, and sets sent with a pause after every length. Then, each after rst_n: short tiles back to back (16, 8, 8, 33 and 40 units, then 33, 32, 40, 33 and 128, then 31, 31, 31, 2 and 40) with a coder that returns each tile's lengths before it reads on, which must never stop the block; a set completing 300 cycles into a bank hold while the next tile's first unit, behind a one-unit tile, was taken 5 to 9 cycles (6 to 10 in final) before the hold, which that tile must use exactly when it has not read the tables, with a set sent right behind it that starts in the cycle of the swap and must be used by the next tile when the held tile used the first set, or else starts while the first set waits and must never be used; a second set sent in the same hold while the first waits behind an open tile, complete in the hold or still loading when it ends, which must be dropped (`cl_X_ready` high up to its last length, never used) while the held tile uses the first set, with a set of 143 lengths dropped behind it that still sets the load error; in the same case one lane's coder first reads its full banks, and there `cl_X_ready` must stay low until the first set is active and the second set is stored and used; and 18 64-unit Y tiles back to back with a lane A coder that reads 1 beat a cycle or 1 in 2, offers its 144 lengths in the cycle after a tile's last beat and reads on only once they are taken (lanes H, V and D always ready), where from the fifth tile on every lane A tile must be quantized with a table and the model may not accept none; 36 legal tiles of 64 to 256 units, Y, U and V in turn, back to back, with a coder in every lane that takes a beat on 30 to 70% of cycles, offers a tile's 144 lengths in the cycle after its last beat and reads on only once they are taken, where every set must be stored with no doubt in the model, every set complete before a later tile's first unit must be used, the model must name one set for every tile, and `cl_X_ready` must be low in a hold in the cycle after the lane took the awaited bank's last beat while a set waits, which the run must see in a hold's last cycle; and lane A's coder taking that beat at the edge just before a hold's first cycle with a set waiting, placed there by idle cycles in front of the third tile, where `cl_a_ready` must be low in that first cycle and the set offered then must be used by the tile after the next.
+      - Sets completing from 1 cycle before to 12 after a tile start with the next set sent at once, the stream's end with a coder that reads on only after its set is taken, sets of 143, 1, 145 and 150 beats, lambda changing while a set loads, two sets back to back after rst_n with no tile open, the second taken 2 cycles after the first's last beat, and sets sent with a pause after every length. Then, each after rst_n: short tiles back to back (16, 8, 8, 33 and 40 units, then 33, 32, 40, 33 and 128, then 31, 31, 31, 2 and 40) with a coder that returns each tile's lengths before it reads on, which must never stop the block; a set completing 300 cycles into a bank hold while the next tile's first unit, behind a one-unit tile, was taken 5 to 9 cycles (6 to 10 in final) before the hold, which that tile must use exactly when it has not read the tables, with a set sent right behind it that starts in the cycle of the swap and must be used by the next tile when the held tile used the first set, or else starts while the first set waits and must never be used; a second set sent in the same hold while the first waits behind an open tile, complete in the hold or still loading when it ends, which must be dropped (`cl_X_ready` high up to its last length, never used) while the held tile uses the first set, with a set of 143 lengths dropped behind it that still sets the load error; in the same case one lane's coder first reads its full banks, and there `cl_X_ready` must stay low until the first set is active and the second set is stored and used; and 18 64-unit Y tiles back to back with a lane A coder that reads 1 beat a cycle or 1 in 2, offers its 144 lengths in the cycle after a tile's last beat and reads on only once they are taken (lanes H, V and D always ready), where from the fifth tile on every lane A tile must be quantized with a table and the model may not accept none; 36 legal tiles of 64 to 256 units, Y, U and V in turn, back to back, with a coder in every lane that takes a beat on 30 to 70% of cycles, offers a tile's 144 lengths in the cycle after its last beat and reads on only once they are taken, where every set must be stored with no doubt in the model, every set complete before a later tile's first unit must be used, the model must name one set for every tile, or two where the newer one completed within the swap window of the tile's table read and the older is the set loaded before it, and `cl_X_ready` must be low in a hold in the cycle after the lane took the awaited bank's last beat while a set waits, which the run must see in a hold's last cycle; and lane A's coder taking that beat at the edge just before a hold's first cycle with a set waiting, placed there by idle cycles in front of the third tile, where `cl_a_ready` must be low in that first cycle and the set offered then must be used by the tile after the next.
       - cycle from which a set waits
     * - `config`
 -     - Commits mid-frame, a Y tile after a Y tile, component 3, back-to-back field writes and commits, writes after a commit, queued commits, and a tile's first unit kept in the block by the bank hold while the next unit offers another component.
@@ -22,7 +22,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
 --- a/tb/cerise_tb.sv
 +++ b/tb/cerise_tb.sv
-@@ -1425,10 +1425,10 @@
+@@ -1429,10 +1429,10 @@
  
    task automatic test_config();
      configuration_t first = bench::make_configuration(1, 18, 26, 30, 9, 14, 'h432);
@@ -35,7 +35,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
      transfer_t list[$];
      longint base;
      longint limit;
-@@ -1506,6 +1506,7 @@
+@@ -1510,6 +1510,7 @@
      check_status("queued commits");
      check_registers("queued commits");
      component_during_hold();
@@ -43,7 +43,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
    endtask
  
    // The component of a tile is its first unit's, also when the bank hold keeps
-@@ -2305,8 +2306,11 @@
+@@ -2309,8 +2310,11 @@
      u_ahb.read_check(REG_COMMIT, 32'h0, "COMMIT after a commit");
    endtask
  
@@ -56,7 +56,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
    logic [31:0] vector_configuration [0:FIELDS - 1];
    logic [7:0]  vector_tables [0:4 * LENGTHS - 1];
    logic [63:0] vector_units [0:32767];
-@@ -2322,18 +2326,24 @@
+@@ -2326,18 +2330,24 @@
    task automatic test_vectors();
      string names[$] = '{"bound_lambda", "component_uv", "fold_entries", "framing", "r1_merge_keep", "r1_merge_zero", "r2_nonmonotone",
                          "r4_saturation", "random_mixed", "rdoq_off", "saturation_drop"};
@@ -84,7 +84,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
            missing = 1;
          end
        end
-@@ -2347,11 +2357,17 @@
+@@ -2351,11 +2361,17 @@
        $readmemh({folder, "levels.hex"}, vector_expected);
        count = int'(vector_count[0]);
        if (count <= 0 || count > 32768 || vector_units[count - 1] == '1 || vector_tables[4 * LENGTHS - 1] == 8'hff) begin
@@ -103,7 +103,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
        // Reset, configuration and the four sets before the first unit
        if (first) start(setup, -1);
        else begin
-@@ -2371,6 +2387,7 @@
+@@ -2375,6 +2391,7 @@
        for (int i = 0; i < count; i++) vector_levels.push_back(int'(vector_expected[i]));
        vector_index = 0;
        vector_mode = 1;
@@ -111,7 +111,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
        for (int i = 0; i < count; i++) begin
          unit_t unit;
          logic [63:0] line = vector_units[i];
-@@ -2384,12 +2401,21 @@
+@@ -2388,12 +2405,21 @@
          unit.coefficient[3] = int'($signed(line[13:0]));
          unit_queue.push_back(unit);
        end
@@ -186,7 +186,7 @@ diff -ruN a/tb/cerise_tb_pkg.sv b/tb/cerise_tb_pkg.sv
            index = magnitude_of[node] < rate_entries ? magnitude_of[node] : rate_entries;
            rate_after_value[node] = node < 2 ? set.value_value[index > 0 ? index - 1 : 0] : set.zero_run[0];
            rate_after_zero[node] = node < 2 ? set.value_zero[index > 0 ? index - 1 : 0] : 0;
-@@ -1074,6 +1078,7 @@
+@@ -1092,6 +1096,7 @@
        beat = read_beat_index[lane];
        beats = 4 * tile.words();
        beats_checked++;

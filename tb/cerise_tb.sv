@@ -1219,8 +1219,9 @@ module cerise_tb;
   // that set must be stored and used by a later tile. Every set must be
   // stored, with no doubt left in the reference, and every set complete
   // before a later tile's first unit must be used. The reference must name
-  // one set for every tile, and no table only before its lane's first set is
-  // complete.
+  // one set for every tile, or two where the newer completed within the swap
+  // window of the tile's table read, and no table only before its lane's
+  // first set is complete.
   task automatic sets_after_awaited_bank();
     localparam int TILES = 36;
     string  what = "legal tiles with coders that return each set after the last beat";
@@ -1231,6 +1232,7 @@ module cerise_tb;
     int     changed = 0;
     int     compared = 0;
     int     unused = 0;
+    int     window = 0;
 
     clk_reset(16);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1281,7 +1283,8 @@ module cerise_tb;
             bench::fail($sformatf("lane %s tile %0d: the reference accepts no table, with a set complete before its first unit", bench::lane_name(lane), t));
           if (tiles[t].candidates[lane][k].alive) used = tiles[t].candidates[lane][k];
         end
-        if (tiles[t].candidates[lane].size() > 1)
+        if (bench::swap_window_pair(tiles[t], lane)) window++;
+        else if (tiles[t].candidates[lane].size() > 1)
           bench::fail($sformatf("lane %s tile %0d: the reference accepts %0d table sets", bench::lane_name(lane), t, tiles[t].candidates[lane].size()));
         if (used == null || used.set_id < 0) continue;
         previous.set_id = -1;
@@ -1302,6 +1305,7 @@ module cerise_tb;
                           what, waited[1], waited[2], unsure));
     bench::note($sformatf("%s: %0d of %0d tile planes told apart from the set before, %0d sets complete after the last tile's first unit, %s", what,
                           changed, compared, unused, bench::drop_summary()));
+    bench::note($sformatf("%s: %0d tile planes with two sets, the newer complete within the swap window", what, window));
   endtask
 
   // Lane A's coder takes the last beat of the awaited bank at the edge just

@@ -863,6 +863,24 @@ package cerise_tb_pkg;
       end
     endfunction
 
+    // Whether a tile's two candidates differ only by the swap window: the
+    // newer is stored and completed within the window of the tile's table
+    // read, and the older is the set loaded just before it, or none
+    static function bit swap_window_pair(tile_t tile, int lane);
+      longint lookup = tile.first_write_side + swap_lead();
+      longint point;
+      bit     exact;
+      int     newer = -1;
+      if (tile.candidates[lane].size() != 2) return 0;
+      foreach (completions[lane][i]) begin
+        if (completions[lane][i].set_id == tile.candidates[lane][0].set_id) newer = i;
+      end
+      if (newer < 0 || dropped_set(lane, newer) != 0) return 0;
+      completion_point(completions[lane][newer], point, exact);
+      if (exact || point <= lookup - SWAP_WINDOW || point > lookup + SWAP_WINDOW) return 0;
+      return tile.candidates[lane][1].set_id == (newer > 0 ? completions[lane][newer - 1].set_id : -1);
+    endfunction
+
     static function bit moved_at(longint at);
       if (at < 0 || at >= moved_history.size()) return 1;
       return moved_history[at];
