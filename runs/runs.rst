@@ -47,6 +47,14 @@ cells without taps. Each run that decided something has its own record beside th
    `mends_layout`_    final, 0a24c07    routed    +12.8        0            +245.0        −3.1          0        0
    `mends_signoff`_   a0749a2           ECO       +15.8        0            +282.7        +4.9                   0   65,695 9,924
    `mends_signoff`_   final, a0749a2    ECO       +12.8        0            +245.0        +5.2                   0   69,371 10,209
+   `ready_signoff`_   bf08a86           placement −28.7        −803         +324.0        −7.1          0
+   `ready_signoff`_   bf08a86           groute    −4.1         −17          +252.3        +9.6          0
+   `ready_signoff`_   final, bf08a86    placement −30.2        −486         +299.3        −7.1          0
+   `ready_signoff`_   final, bf08a86    groute    −3.7         −30          +218.0        +10.0         0
+   `ready_signoff`_   bf08a86           routed    +16.5        0            +279.7        −1.2          0        0
+   `ready_signoff`_   final, bf08a86    routed    +18.9        0            +244.3        +0.6          0        0
+   `ready_signoff`_   6041d7b           ECO       +16.5        0            +271.7        +5.4                   0   65,657 9,917
+   `ready_signoff`_   final, 6041d7b    ECO       +18.9        0            +247.8        +1.2                   0   69,329 10,201
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
@@ -61,3 +69,4 @@ cells without taps. Each run that decided something has its own record beside th
 .. _release_1_1: release_1_1.rst
 .. _mends_layout: mends_layout.rst
 .. _mends_signoff: mends_signoff.rst
+.. _ready_signoff: ready_signoff.rst
