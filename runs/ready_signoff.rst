@@ -4,7 +4,7 @@ Sign-off of the empty-bank rule for cl_X_ready
 Run `ready_signoff` lays out and signs off both revisions of the RTL that
 mends the last fault found at the code-length ports (commit bf08a86), by
 one `make signoff` on a clean clone with an empty build folder, from
-synthesis to GDS, views and both `signoff run`s.
+synthesis to GDS, views and both runs of `signoff run`.
 
 Fault
 -----
@@ -139,7 +139,7 @@ Sign-off
 `make signoff SIGNOFF_FLAGS=--record` at commit b5c4494, on the same build,
 ran from 18:41 to 19:07 and ended without an error. The stages up to the
 final layout and the views were those of the run before, since their inputs'
-content had not changed, and both `signoff run`s, the project's checks and
+content had not changed, and both runs of `signoff run`, the project's checks and
 the read-backs ran again.
 
 .. code-block:: text
