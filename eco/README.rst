@@ -153,13 +153,13 @@ an ``inout`` argument, which Verilator passes in as 0, so every weighted
 distortion came out as 0. The base bench never sets WEIGHT_EN, so this did
 not show before. The patch weighs in place.
 
-.. table:: Final bench, ``signoff run`` with ``revision = final``, ``--only design,bench``
+.. table:: Final bench in run ready_signoff, ``signoff run`` with ``revision = final``
 
    ======================================== ========
    Figure                                   Value
    ======================================== ========
    runs passed                              12 of 12
-   simulation time of all runs              11.5 s
+   simulated time of all runs               240 us
    beats checked in ``test=vectors``        19,424
    beats checked in ``test=config``         12,816
    beats read with WEIGHT_EN set, vectors   6,832
