@@ -171,23 +171,24 @@ The last two rows are the figures ``bench_vectors_weighted_beats`` and
 their floors (signoff/final.toml), together with the one cycle of latency that
 the weighting stage adds.
 
-.. table:: Final revision, ``signoff run`` with ``revision = final``, ``--only design,bench,mutants,coverage``
+.. table:: Final revision in run ready_signoff, ``signoff run`` with ``revision = final``
 
    ======================================== ==========================
    Figure                                   Value
    ======================================== ==========================
-   lines covered                            758 of 758
-   branches covered                         317 of 317
-   mutants caught, all modules              29 of 30
+   lines covered                            773 of 773
+   branches covered                         325 of 325
+   mutants caught, all modules              28 of 30
    mutants caught, control logic            19 of 20
    ======================================== ==========================
 
 The coverage exclusion is the base's own, the recovery branch of the capture
-machine in `cerise_config_receive`. The two surviving mutants are the two that
-signoff/pending lists for the base: `status_launch` held high, which resends
-an unchanged status word in every free slot, and `rd_d_last` without its reset,
-which differs only while `rd_d_valid` is low. Neither changes anything that the
-interface fixes. A second draw (``--seed 2``) caught 30 of 30 and 19 of 20.
+machine in `cerise_config_receive`. The surviving mutants are those of the
+base: `status_launch` held high, which resends an unchanged status word in
+every free slot, and `rd_d_last` without its reset, which differs only while
+`rd_d_valid` is low, both listed in signoff/pending, and the configuration
+request toggle's reset value inverted (README, Open items). None changes
+anything that the interface fixes. A second draw (``--seed 2``) caught 30 of 30 and 19 of 20.
 Its survivor holds the quantizer's select of the relay's step at the first
 unit high, and we found no input that tells it apart, because the relay copy
 of the step changes only with a tile's first unit.
