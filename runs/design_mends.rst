@@ -104,8 +104,9 @@ the outputs low in reset from the second edge of their own clock.
           PASS  mutants      28 of 30 caught, control 19 of 20
 
 These are `signoff run ... --only lock,design,bench,mutants,coverage` on the
-bench of commit 1a074c0 with the RTL of commit 0a24c07, the RTL that main
-carries. The survivors are the two listed in signoff/pending and the request
+bench of commit 1a074c0 with the RTL of commit 0a24c07. A later fault of the
+same rule, a set begun in the cycle after a lane reads its awaited bank, was
+mended at commit bf08a86 (runs/ready_signoff.rst). The survivors are the two listed in signoff/pending and the request
 toggle's reset value below. A first draw on the drop rule left `!swap` stuck
 at 0 in the drop condition alive, and the set sent in the swap cycle now
 catches it.
