@@ -225,3 +225,17 @@ The ECO round's take-back of a hold swap that puts a pin over its maximum
 slew did not act in this run, and was not provoked on a bad input. The
 start-of-hold bench case exists once, in lane A. Gate-level simulation of
 the bench ran only inside sign-off.
+
+Release
+-------
+
+`make release` followed on the same clone and layouts, from 19:07 to 19:29,
+beside a CI run on a clean checkout of commit 343542d, and compared the
+record:
+
+.. code-block:: text
+
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS cerise_rdoq-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS cerise_rdoq-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
