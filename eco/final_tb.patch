@@ -22,7 +22,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
 --- a/tb/cerise_tb.sv
 +++ b/tb/cerise_tb.sv
-@@ -1429,10 +1429,10 @@
+@@ -1467,10 +1467,10 @@
  
    task automatic test_config();
      configuration_t first = bench::make_configuration(1, 18, 26, 30, 9, 14, 'h432);
@@ -35,7 +35,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
      transfer_t list[$];
      longint base;
      longint limit;
-@@ -1510,6 +1510,7 @@
+@@ -1548,6 +1548,7 @@
      check_status("queued commits");
      check_registers("queued commits");
      component_during_hold();
@@ -43,7 +43,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
    endtask
  
    // The component of a tile is its first unit's, also when the bank hold keeps
-@@ -2309,8 +2310,11 @@
+@@ -2347,8 +2348,11 @@
      u_ahb.read_check(REG_COMMIT, 32'h0, "COMMIT after a commit");
    endtask
  
@@ -56,7 +56,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
    logic [31:0] vector_configuration [0:FIELDS - 1];
    logic [7:0]  vector_tables [0:4 * LENGTHS - 1];
    logic [63:0] vector_units [0:32767];
-@@ -2326,18 +2330,24 @@
+@@ -2364,18 +2368,24 @@
    task automatic test_vectors();
      string names[$] = '{"bound_lambda", "component_uv", "fold_entries", "framing", "r1_merge_keep", "r1_merge_zero", "r2_nonmonotone",
                          "r4_saturation", "random_mixed", "rdoq_off", "saturation_drop"};
@@ -84,7 +84,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
            missing = 1;
          end
        end
-@@ -2351,11 +2361,17 @@
+@@ -2389,11 +2399,17 @@
        $readmemh({folder, "levels.hex"}, vector_expected);
        count = int'(vector_count[0]);
        if (count <= 0 || count > 32768 || vector_units[count - 1] == '1 || vector_tables[4 * LENGTHS - 1] == 8'hff) begin
@@ -103,7 +103,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
        // Reset, configuration and the four sets before the first unit
        if (first) start(setup, -1);
        else begin
-@@ -2375,6 +2391,7 @@
+@@ -2413,6 +2429,7 @@
        for (int i = 0; i < count; i++) vector_levels.push_back(int'(vector_expected[i]));
        vector_index = 0;
        vector_mode = 1;
@@ -111,7 +111,7 @@ diff -ruN a/tb/cerise_tb.sv b/tb/cerise_tb.sv
        for (int i = 0; i < count; i++) begin
          unit_t unit;
          logic [63:0] line = vector_units[i];
-@@ -2388,12 +2405,21 @@
+@@ -2426,12 +2443,21 @@
          unit.coefficient[3] = int'($signed(line[13:0]));
          unit_queue.push_back(unit);
        end

@@ -826,6 +826,16 @@ module cerise_tb;
     finish_traffic("two sets after rst_n");
     check_status("two sets after rst_n");
 
+    // S1 after a tile has left the trellis: first a one-unit tile, which the
+    // framing rules close with ERR_LENGTH, then the 64-unit tile that the
+    // first case ends with
+    bench::queue_tile(0, 1, DATA_REALISTIC, 1, 1);
+    finish_traffic("one-unit tile");
+    if (frame_errors != 4'b1000)
+      bench::fail($sformatf("bench reference: a one-unit tile gives framing bits %04b, the spec's table 1000", frame_errors));
+    sets_with_no_tile_open("two sets after a one-unit tile");
+    sets_with_no_tile_open("two sets after a 64-unit tile");
+
     // A pause after every length leaves each beat in the lane's input register
     // for a second cycle, which must not write its entry again
     for (int lane = 0; lane < LANES; lane++) coder_pause_every_beat[lane] = 1;
@@ -842,6 +852,34 @@ module cerise_tb;
     returning_coder_64();
     sets_after_awaited_bank();
     set_at_hold_start();
+  endtask
+
+  // Two sets back to back with the input idle and no tile open. The first
+  // becomes active at once, so the second waits only the one cycle of
+  // cl_X_ready low, and a 64-unit tile queued once it is taken must use it.
+  task automatic sets_with_no_tile_open(string what);
+    int    first_set[LANES];
+    int    second_set[LANES];
+    tile_t tile;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_set[lane] = bench::new_set(LENGTHS_UNIFORM);
+      second_set[lane] = bench::new_set(LENGTHS_UNIFORM);
+      bench::request_set(lane, first_set[lane]);
+      bench::request_set(lane, second_set[lane]);
+    end
+    check_set_gap(what, 2);
+    wait_sets(2 * LENGTHS);
+    bench::queue_tile(0, 64);
+    finish_traffic(what);
+    tile = tiles[$];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tile.candidates[lane].size() != 1 || tile.candidates[lane][0].set_id != second_set[lane])
+        bench::fail($sformatf("%s: lane %s tile %0d used table set %0d (%0d possible), expected the second set sent, %0d", what,
+                              bench::lane_name(lane), tile.index, tile.candidates[lane].size() > 0 ? tile.candidates[lane][0].set_id : -1,
+                              tile.candidates[lane].size(), second_set[lane]));
+    end
+    check_status(what);
   endtask
 
   // Short tiles back to back after rst_n, with a coder that reads a whole
