@@ -2,7 +2,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -104,7 +104,7 @@
-      - Sets completing from 1 cycle before to 12 after a tile start with the next set sent at once, the stream's end with a coder that reads on only after its set is taken, sets of 143, 1, 145 and 150 beats, lambda changing while a set loads, two sets back to back after rst_n with no tile open, the second taken 2 cycles after the first's last beat, and sets sent with a pause after every length. Then, each after rst_n: short tiles back to back (16, 8, 8, 33 and 40 units, then 33, 32, 40, 33 and 128, then 31, 31, 31, 2 and 40) with a coder that returns each tile's lengths before it reads on, which must never stop the block; a set completing 300 cycles into a bank hold while the next tile's first unit, behind a one-unit tile, was taken 5 to 9 cycles (6 to 10 in final) before the hold, which that tile must use exactly when it has not read the tables, with a set sent right behind it that starts in the cycle of the swap and must be used by the next tile when the held tile used the first set, or else starts while the first set waits and must never be used; a second set sent in the same hold while the first waits behind an open tile, complete in the hold or still loading when it ends, which must be dropped (`cl_X_ready` high up to its last length, never used) while the held tile uses the first set, with a set of 143 lengths dropped behind it that still sets the load error; in the same case one lane's coder first reads its full banks, and there `cl_X_ready` must stay low until the first set is active and the second set is stored and used; and 18 64-unit Y tiles back to back with a lane A coder that reads 1 beat a cycle or 1 in 2, offers its 144 lengths in the cycle after a tile's last beat and reads on only once they are taken (lanes H, V and D always ready), where from the fifth tile on every lane A tile must be quantized with a table and the model may not accept none; 36 legal tiles of 64 to 256 units, Y, U and V in turn, back to back, with a coder in every lane that takes a beat on 30 to 70% of cycles, offers a tile's 144 lengths in the cycle after its last beat and reads on only once they are taken, where every set must be stored with no doubt in the model, every set complete before a later tile's first unit must be used, the model must name one set for every tile, or two where the newer one completed within the swap window of the tile's table read and the older is the set loaded before it, and `cl_X_ready` must be low in a hold in the cycle after the lane took the awaited bank's last beat while a set waits, which the run must see in a hold's last cycle; and lane A's coder taking that beat at the edge just before a hold's first cycle with a set waiting, placed there by idle cycles in front of the third tile, where `cl_a_ready` must be low in that first cycle and the set offered then must be used by the tile after the next.
+      - Sets completing from 1 cycle before to 12 after a tile start with the next set sent at once, the stream's end with a coder that reads on only after its set is taken, sets of 143, 1, 145 and 150 beats, lambda changing while a set loads, two sets back to back with no tile open after rst_n, after a one-unit tile and after a 64-unit tile, the second taken 2 cycles after the first's last beat and, after a tile, used by the next tile, and sets sent with a pause after every length. Then, each after rst_n: short tiles back to back (16, 8, 8, 33 and 40 units, then 33, 32, 40, 33 and 128, then 31, 31, 31, 2 and 40) with a coder that returns each tile's lengths before it reads on, which must never stop the block; a set completing 300 cycles into a bank hold while the next tile's first unit, behind a one-unit tile, was taken 5 to 9 cycles (6 to 10 in final) before the hold, which that tile must use exactly when it has not read the tables, with a set sent right behind it that starts in the cycle of the swap and must be used by the next tile when the held tile used the first set, or else starts while the first set waits and must never be used; a second set sent in the same hold while the first waits behind an open tile, complete in the hold or still loading when it ends, which must be dropped (`cl_X_ready` high up to its last length, never used) while the held tile uses the first set, with a set of 143 lengths dropped behind it that still sets the load error; in the same case one lane's coder first reads its full banks, and there `cl_X_ready` must stay low until the first set is active and the second set is stored and used; and 18 64-unit Y tiles back to back with a lane A coder that reads 1 beat a cycle or 1 in 2, offers its 144 lengths in the cycle after a tile's last beat and reads on only once they are taken (lanes H, V and D always ready), where from the fifth tile on every lane A tile must be quantized with a table and the model may not accept none; 36 legal tiles of 64 to 256 units, Y, U and V in turn, back to back, with a coder in every lane that takes a beat on 30 to 70% of cycles, offers a tile's 144 lengths in the cycle after its last beat and reads on only once they are taken, where every set must be stored with no doubt in the model, every set complete before a later tile's first unit must be used, the model must name one set for every tile, or two where the newer one completed within the swap window of the tile's table read and the older is the set loaded before it, and `cl_X_ready` must be low in a hold in the cycle after the lane took the awaited bank's last beat while a set waits, which the run must see in a hold's last cycle; and lane A's coder taking that beat at the edge just before a hold's first cycle with a set waiting, placed there by idle cycles in front of the third tile, where `cl_a_ready` must be low in that first cycle and the set offered then must be used by the tile after the next.
       - cycle from which a set waits
     * - `config`
 -     - Commits mid-frame, a Y tile after a Y tile, component 3, back-to-back field writes and commits, writes after a commit, queued commits, and a tile's first unit kept in the block by the bank hold while the next unit offers another component.
