@@ -817,7 +817,7 @@ module cerise_tb;
 
     // S1 after rst_n: with no tile open yet, a complete set becomes active at
     // once, so a second set sent behind it waits only the one cycle of
-    // cl_X_ready low. Its tile must then use the second set.
+    // cl_X_ready low
     send_sets(LENGTHS_UNIFORM);
     send_sets(LENGTHS_UNIFORM);
     check_set_gap("two sets after rst_n", 2);
