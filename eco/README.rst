@@ -92,7 +92,9 @@ All stay within the limit of 56. The first three rows are the figures
 one). These runs do not measure the last row. The ``test=tables`` run of the
 final bench agrees with the rule for a set above: a set whose last beat is
 taken 7 cycles after a tile's first unit is the first that waits for the next
-tile, in every lane (``bench_tables_wait_offset_X``).
+tile in lanes A, H and V (``bench_tables_wait_offset_X``). In lane D the sets
+sent around that tile give the same levels, so the run cannot tell them apart
+at 7 cycles, and 8 is the first offset at which lane D shows the wait.
 
 Simulations
 -----------
