@@ -151,12 +151,13 @@ its one-thread parts such as synthesis. The PASS or FAIL line of every step
 `check-floorplan`, `check-power-sources` and `early`) follows the logs at the
 end.
 
-On a clean checkout of 343542d, with `CI=true` and an empty `HOME`, `.ci/run`
-took 950 s (16 minutes) on the fifteen cores of the machine, beside the
-sign-off's release runs, and all ten steps passed. The commits after it
+On a clean checkout of 2eb977d, with `CI=true` and an empty `HOME`, `.ci/run`
+took 1,136 s (19 minutes) on four of the machine's fifteen cores (11 to 14),
+beside a `make signoff` whose final revision was laid out on cores 7 to 14,
+and all ten steps passed. The commits after it
 change documents only. The flow lane sets the time: the base flow through
-placement ended at 873 s, while the function and four-state lanes ended at
-248 s.
+placement ended at 1,014 s and the early run at 1,132 s, while the function
+and four-state lanes ended at 566 s.
 
 Other targets:
 
