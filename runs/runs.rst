@@ -55,6 +55,12 @@ cells without taps. Each run that decided something has its own record beside th
    `ready_signoff`_   final, bf08a86    routed    +18.9        0            +244.3        +0.6          0        0
    `ready_signoff`_   6041d7b           ECO       +16.5        0            +271.7        +5.4                   0   65,657 9,917
    `ready_signoff`_   final, 6041d7b    ECO       +18.9        0            +247.8        +1.2                   0   69,329 10,201
+   `bench_signoff`_   2eb977d           placement −28.7        −803         +324.0        −7.1          0
+   `bench_signoff`_   2eb977d           groute    −4.1         −17          +252.3        +9.6          0
+   `bench_signoff`_   final, 2eb977d    placement −30.2        −486         +299.3        −7.1          0
+   `bench_signoff`_   final, 2eb977d    groute    −3.7         −30          +218.0        +10.0         0
+   `bench_signoff`_   2eb977d           ECO       +16.5        0            +271.7        +5.4                   0   65,657 9,917
+   `bench_signoff`_   final, 2eb977d    ECO       +18.9        0            +247.8        +1.2                   0   69,329 10,201
    ================== ================= ========= ============ ============ ============= ============= ======== === ====== ==========
 
 .. _first_synthesis: first_synthesis.rst
@@ -70,3 +76,4 @@ cells without taps. Each run that decided something has its own record beside th
 .. _mends_layout: mends_layout.rst
 .. _mends_signoff: mends_signoff.rst
 .. _ready_signoff: ready_signoff.rst
+.. _bench_signoff: bench_signoff.rst
