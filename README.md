@@ -16,14 +16,17 @@ placement and power grid.
 ## Status
 
 Both revisions are signed off on the RTL of commit bf08a86, which main
-carries. One `make signoff` (run ready_signoff, commit b5c4494,
-runs/ready_signoff.rst) ended with SIGNOFF PASS in the base (28 checks
-passed) and the final (29, `[frozen]` included). The project's own checks
-and the read-backs of the views passed, the views were written from these
-layouts, and both routed DEFs keep the frozen floorplan's digest (`make
-check-frozen`) and compare equal (`make compare-def`). `make release`
-passed on the same layouts in both revisions (SIGNOFF PASS, 29 and 30
-checks, the record of runs/signoff.csv compared).
+carries. One `make signoff` with the present testbench (run bench_signoff,
+commit 2eb977d, runs/bench_signoff.rst) ended with SIGNOFF PASS in the base
+(28 checks passed; that run compared no lock) and the final (30, `[frozen]`
+and the lock included). The project's own checks and the read-backs of the
+views passed, the views were written from these layouts, and both routed
+DEFs keep the frozen floorplan's digest (`make check-frozen`) and compare
+equal (`make compare-def`). `make release` passed on the same layouts in
+both revisions (SIGNOFF PASS, 29 and 30 checks, the lock and the record of
+runs/signoff.csv compared). Its layouts and figures equal those of run
+ready_signoff (commit b5c4494, runs/ready_signoff.rst), which wrote that
+record.
 
 Both layouts are placed and routed in the frozen outline, pin placement,
 macro placement and power grid. An ECO round on each routed database
@@ -36,14 +39,16 @@ twelve runs, 100% of lines and branches, and mutants 28 of 30 and 19 of 20
 in control. The four-state check of each revision's RTL passes as well. The
 faults found at the ports after release 1.1 and their mends are recorded in
 runs/design_mends.rst and runs/ready_signoff.rst, each with the test that
-catches it.
+catches it. runs/bench_signoff.rst records the `tables` cases that catch a
+lane keeping a complete set waiting with no tile open.
 
 ## Targets and results
 
-Every figure in this table comes from run ready_signoff (commit b5c4494) on
-the RTL that main carries, unless its row names another run.
+Every figure in this table comes from run bench_signoff (commit 2eb977d) on
+the RTL that main carries, unless its row names another run. Run
+ready_signoff (commit b5c4494) gave the same figures.
 
-| Target | Specification | Base (ready_signoff) | Final (ready_signoff) |
+| Target | Specification | Base (bench_signoff) | Final (bench_signoff) |
 |---|---|---|---|
 | `clk` period, SS 0.63 V 100 C | 1122 ps, setup uncertainty 34 ps | setup slack +16.5 ps at SS with extracted parasitics (+217.3 TT, +328.0 FF) | +18.9 ps at SS (+232.5 TT, +334.3 FF) |
 | `hclk` period | 2000 ps, setup uncertainty 60 ps | +271.7 ps at SS (flow report, extracted) | +247.8 ps at SS (flow report, extracted) |
@@ -66,7 +71,7 @@ the RTL that main carries, unless its row names another run.
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; release 1.1's second draw of the final (`--seed 2`) 30 of 30, 19 of 20 with one survivor in control, listed in `signoff/pending` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | 100%, 100% |
 | DRC, LVS, routing | clean | 0 router violations; DRC 0 in the judged rules (58 of 288 windows); LVS by tracing, no device deck in ASAP7 | the same |
-| Sign-off | SIGNOFF PASS in both revisions | SIGNOFF PASS, 28 checks passed in `make signoff` (`--record`, which wrote runs/signoff.csv anew), and the `--release` run 29 with the record compared | SIGNOFF PASS, 29 checks passed, and the `--release` run 30 |
+| Sign-off | SIGNOFF PASS in both revisions | SIGNOFF PASS, 28 checks passed in `make signoff` (no lock compared in that run, the record of runs/signoff.csv compared), and the `--release` run 29 with the lock and the record compared | SIGNOFF PASS, 30 checks passed, and the `--release` run 30 |
 
 Timing, power and IR figures for paths that touch the SRAM macros rest on
 their typical-only views and are estimates.
