@@ -155,7 +155,7 @@ an ``inout`` argument, which Verilator passes in as 0, so every weighted
 distortion came out as 0. The base bench never sets WEIGHT_EN, so this did
 not show before. The patch weighs in place.
 
-.. table:: Final bench in run ready_signoff, ``signoff run`` with ``revision = final``
+.. table:: Final bench in run bench_signoff, ``signoff run`` with ``revision = final``
 
    ======================================== ========
    Figure                                   Value
@@ -173,7 +173,7 @@ The last two rows are the figures ``bench_vectors_weighted_beats`` and
 their floors (signoff/final.toml), together with the one cycle of latency that
 the weighting stage adds.
 
-.. table:: Final revision in run ready_signoff, ``signoff run`` with ``revision = final``
+.. table:: Final revision in run bench_signoff, ``signoff run`` with ``revision = final``
 
    ======================================== ==========================
    Figure                                   Value

@@ -163,6 +163,10 @@ The project's checks and read-backs passed:
    FROZEN PASS base: build/base/final/cerise_rdoq.def keeps the frozen floorplan (0be0348a740ae10dd9651fd0d9c542a5e22a40ee2893764b7f6cd940c4bf0a33)
    FROZEN PASS final: build/final/final/cerise_rdoq.def keeps the frozen floorplan (0be0348a740ae10dd9651fd0d9c542a5e22a40ee2893764b7f6cd940c4bf0a33)
 
+Placed utilization, from `make check-floorplan` on the placed databases
+after the run: 52.1% in the base and 55.3% in the final (57.6% and 59.3%
+routed).
+
 Release
 -------
 
